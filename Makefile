@@ -12,11 +12,8 @@ RTL_FILES ?= rtl/ecu_pkg.sv $(filter-out rtl/ecu_pkg.sv,$(sort $(wildcard rtl/*.
 VT_LIST ?= L R SL
 CLOCK_PERIOD_PS ?= 1000
 
-# OUTLINE is the die as WIDTH HEIGHT in um, or auto to size it from the
-# synthesized area at UTILIZATION percent
-OUTLINE ?= auto
+# utilization that the layout check holds the placed design to
 UTILIZATION ?= 52
-ASPECT ?= 1.2
 
 # cell power for the floorplan drop analysis in mW, left empty for the
 # estimate at a toggle rate of 0.2
@@ -27,7 +24,13 @@ SDC_DIR ?= constraints
 MODES ?= func shift bist
 PLACE_MODE ?= func
 
-export BUILD THREADS RTL_FILES VT_LIST CLOCK_PERIOD_PS OUTLINE UTILIZATION ASPECT IR_CELL_MW SDC_DIR MODES PLACE_MODE
+# detailed routing runs at its own fixed thread count, so that it repeats
+ROUTE_THREADS ?= 8
+
+# corners loaded where hold is repaired
+REPAIR_CORNERS ?= slow fast
+
+export BUILD THREADS ROUTE_THREADS REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -35,7 +38,7 @@ MACRO_LIBS := $(BUILD)/lib/fakeram7_64x256.lib $(BUILD)/lib/fakeregfile_64x64.li
 MODE_SDC := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
 SDC_FILES := $(sort $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl))
 
-.PHONY: synth lib floorplan pdn ir_floorplan place report picture check FORCE
+.PHONY: synth lib floorplan pdn ir_floorplan place cts grt route final gds report picture check FORCE
 
 synth: $(BUILD)/1_synth.v
 lib: $(MACRO_LIBS)
@@ -43,6 +46,11 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 ir_floorplan: $(BUILD)/reports/ir_floorplan.txt
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 report: $(BUILD)/reports/timing.txt
 picture: $(BUILD)/reports/4_place.png
 
@@ -72,7 +80,7 @@ $(MACRO_LIBS) &: $(STAMPS)/lib
 	$(call run,lib,tclsh flow/macro_lib.tcl $(BUILD)/lib)
 
 $(STAMPS)/floorplan: FORCE
-	$(call stamp,flow/setup.tcl flow/floorplan.tcl,$(VT_LIST) $(OUTLINE) $(UTILIZATION) $(ASPECT))
+	$(call stamp,flow/setup.tcl flow/floorplan.tcl,$(VT_LIST))
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan $(BUILD)/1_synth.v $(MACRO_LIBS)
 	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
@@ -87,12 +95,57 @@ $(BUILD)/reports/ir_floorplan.txt: $(STAMPS)/ir_floorplan $(BUILD)/3_pdn.odb
 	$(call run,ir_floorplan,$(OPENROAD) flow/ir_floorplan.tcl)
 
 $(STAMPS)/place: FORCE
-	$(call stamp,flow/setup.tcl flow/place.tcl $(SDC_DIR)/$(PLACE_MODE).sdc $(SDC_FILES),$(PLACE_MODE) $(MODES))
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/scan_chains.tcl flow/place.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES))
 $(BUILD)/4_place.odb: $(STAMPS)/place $(BUILD)/3_pdn.odb
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
+$(STAMPS)/cts: FORCE
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/cts.tcl flow/repair.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
+$(BUILD)/5_cts.odb: $(STAMPS)/cts $(BUILD)/4_place.odb
+	$(call run,5_cts,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/cts.tcl)
+	@previous=$(BUILD)/5_cts_tree.odb; \
+	for mode in $(REPAIR_MODES); do \
+	  $(MAKE) --no-print-directory repair_mode MODE=$$mode REPAIR_IN=$$previous REPAIR_OUT=$(BUILD)/5_cts_$$mode.odb || exit 1; \
+	  previous=$(BUILD)/5_cts_$$mode.odb; \
+	done; cp $$previous $@
+
+# timing repair after the tree, one mode at a time, the placement mode first and last
+REPAIR_MODES ?= $(PLACE_MODE) $(filter-out $(PLACE_MODE),$(MODES)) $(PLACE_MODE)
+.PHONY: repair_mode
+repair_mode:
+	$(call run,5_repair_$(MODE),CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/repair.tcl)
+
+$(STAMPS)/grt: FORCE
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/grt.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt $(BUILD)/5_cts.odb
+	$(call run,5_1_grt,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/grt.tcl)
+
+$(STAMPS)/route: FORCE
+	$(call stamp,flow/setup.tcl flow/route.tcl,$(ROUTE_THREADS))
+$(BUILD)/5_2_route.odb: $(STAMPS)/route $(BUILD)/5_1_grt.odb
+	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
+
+$(STAMPS)/final: FORCE
+	$(call stamp,flow/setup.tcl flow/final.tcl)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final $(BUILD)/5_2_route.odb
+	$(call run,6_final,$(OPENROAD) flow/final.tcl)
+
+# The GDS is streamed from the DEF with the platform's cell layouts. The
+# macros have no layout, so their cells may stay empty. The technology file
+# finds its LEFs relative to the DEF's folder, so it is written there.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+GDS_CELLS := $(foreach vt,$(VT_LIST),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(abspath $(BUILD)) --map-files
+	$(call run,6_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=hagetmau_ecu -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
 $(STAMPS)/report: FORCE
-	$(call stamp,flow/setup.tcl flow/report.tcl $(MODE_SDC) $(SDC_FILES),$(MODES))
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/report.tcl $(MODE_SDC) $(SDC_FILES),$(MODES))
 $(BUILD)/reports/timing.txt: $(STAMPS)/report $(BUILD)/4_place.odb
 	@status=0; for mode in $(MODES); do \
 	  echo "report $$mode: started $$(date +%T)"; \
@@ -106,8 +159,15 @@ $(STAMPS)/picture: FORCE
 $(BUILD)/reports/4_place.png: $(STAMPS)/picture $(BUILD)/4_place.odb
 	$(call run,picture,$(OPENROAD) flow/picture.tcl && $(PYTHON) flow/picture.py)
 
+# the grid's feed points must be the sources that sign-off feeds
+define check_sources
+	@diff <(grep '^sources\.' signoff/hagetmau_ecu.toml) $(BUILD)/reports/power_sources.txt \
+	  || { echo "FAIL the power sources in signoff/hagetmau_ecu.toml differ from the grid's feed points"; exit 1; }
+endef
+
 check: $(BUILD)/4_place.odb
-	CHECK_DB=$(BUILD)/4_place.odb $(OPENROAD) flow/check_floorplan.tcl
+	CHECK_DB=$(BUILD)/4_place.odb $(OPENROAD) flow/check_layout.tcl
+	$(check_sources)
 
 # the test command: function checks, the flow through placement with its
 # own checks, and an early sign-off run on the placed database
@@ -117,3 +177,18 @@ ci:
 	signoff run signoff/hagetmau_ecu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
 	$(MAKE) place report check
 	signoff run signoff/hagetmau_ecu.toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+
+# the whole sign-off: the flow to GDS, the command in full, then the
+# project's own checks on the final layout and netlist. Every step runs, and
+# the target fails if any of them failed.
+SIGNOFF_OUT ?= build/signoff/full
+.PHONY: signoff
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/hagetmau_ecu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) flow/check_layout.tcl || status=1; \
+	$(MAKE) --no-print-directory -k scan_shift reset_x NETLIST=$(BUILD)/6_final.v || status=1; \
+	exit $$status
+
+# scan shift and reset simulations of a gate-level netlist
+include checks/sims.mk

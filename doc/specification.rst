@@ -438,7 +438,7 @@ Floorplan and clocking
 Outline
 ~~~~~~~
 
-The outline is a rectangle of about 1.2 to 1, long on the south and north edges, sized for 52% utilization. Utilization is the standard-cell and macro area over the core area less the sensor keep-out. The estimate below takes every flip-flop as an SDFHx1 and the lower end of the cell estimate at N = 8. Its figures are estimates, and the outline is fixed at RTL freeze from the placed area of the first full pass.
+The outline is a rectangle of about 1.2 to 1, long on the south and north edges, sized for 52% utilization. Utilization is the standard-cell and macro area over the core area less the sensor keep-out. The estimate below takes every flip-flop as an SDFHx1 and the lower end of the cell estimate at N = 8. Its figures are estimates made before synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -476,38 +476,40 @@ The outline is a rectangle of about 1.2 to 1, long on the south and north edges,
      -
      - 28,523
 
-The mean of 0.10 um2 for logic cells lies between a NAND2xp5 (0.058 um2) and an XOR2xp5 (0.131 um2), which suits the multipliers' AND and XOR mix. The outline is 185 x 155 um (28,675 um2, 1.19 to 1).
+The mean of 0.10 um2 for logic cells lies between a NAND2xp5 (0.058 um2) and an XOR2xp5 (0.131 um2), which suits the multipliers' AND and XOR mix.
+
+The outline is fixed at 204 x 165 um (1.24 to 1). The synthesized netlist came out larger than this estimate (64,232 cells), and the first placement at 197 x 165 um held 16,747 um2 of cells and macros at 53.8%. At 204 x 165 um the same area gives 51.9% of the core (201.84 x 162.84 um) less the keep-out. The height stays under 166 um because a taller outline fits a fourth bump row, whose lowest row would put part of the sensor keep-out off the die. The flow's floorplan stage sets this outline, and the layout check holds the placed design to 52% utilization.
 
 Bumps and keep-out
 ~~~~~~~~~~~~~~~~~~
 
-Bump sites form a 50 um grid centred on the outline, with as many columns and rows as fit a 16 um pad inside it. At 185 x 155 um that is four columns (x = 17.5, 67.5, 117.5 and 167.5) and three rows (y = 27.5, 77.5 and 127.5). Counting i and j from the lower-left site, VSS is at sites where i + j is even and VDD where it is odd.
+Bump sites form a 50 um grid centred on the outline, with as many columns and rows as fit a 16 um pad inside it. At 204 x 165 um that is four columns (x = 27, 77, 127 and 177) and three rows (y = 32.5, 82.5 and 132.5). Counting i and j from the lower-left site, VSS is at sites where i + j is even and VDD where it is odd.
 
 .. list-table::
    :header-rows: 1
 
    * - row
-     - x = 17.5
-     - x = 67.5
-     - x = 117.5
-     - x = 167.5
-   * - y = 127.5
+     - x = 27
+     - x = 77
+     - x = 127
+     - x = 177
+   * - y = 132.5
      - VSS
      - VDD
      - VSS
      - VDD
-   * - y = 77.5
+   * - y = 82.5
      - VDD
      - VSS
      - VDD
      - VSS
-   * - y = 27.5
+   * - y = 32.5
      - VSS
      - VDD
      - sensor
      - VDD
 
-The sensor owns the third site of the lowest row, which would be a VSS site, so VDD has six bumps and VSS five. The keep-out is the 20 x 30 um rectangle centred on that site (x 107.5 to 127.5, y 12.5 to 42.5), with no cells and no routing on M1 to M5. The 16 x 16 um square under the sensor's bump (x 109.5 to 125.5, y 19.5 to 35.5) carries no block metal on any layer, because the sensor's supply comes down through it. The nearest VSS bumps to the keep-out are about 70 um away.
+The sensor owns the third site of the lowest row, which would be a VSS site, so VDD has six bumps and VSS five. The keep-out is the 20 x 30 um rectangle centred on that site (x 117 to 137, y 17.5 to 47.5), with no cells and no routing on M1 to M5. The 16 x 16 um square under the sensor's bump (x 119 to 135, y 24.5 to 40.5) carries no block metal on any layer, because the sensor's supply comes down through it. The nearest VSS bumps to the keep-out are about 70 um away.
 
 Regions and macros
 ~~~~~~~~~~~~~~~~~~
@@ -589,7 +591,7 @@ Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 followpins
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 
-``core_clk`` enters on the south edge and drives one tree for the core domain, with an ICG cell for each of the two fields of every syndrome-store row, 128 in all. Every other core register is clocked in every cycle and holds its value through its enable. The macros' clock pins are on the same tree. ``ring_clk`` enters on the east edge and drives a small tree for the ring node. The two clocks are asynchronous, and every crossing between them is a synchronized level.
+``core_clk`` enters on the south edge and drives one tree for the core domain, with an ICG cell for each of the two fields of every syndrome-store row, 128 in all. Every other core register is clocked in every cycle and holds its value through its enable. The macros' clock pins hang on the same tree. ``ring_clk`` enters on the east edge and drives a small tree for the ring node. The two clocks are asynchronous, and every crossing between them is a synchronized level.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +613,55 @@ Clocks and modes
      - 10.0 ns
      - ``scan_en`` and ``test_mode`` at 1
 
-Every flip-flop is a scan flip-flop, except the first stage of each synchronizer. Sixteen chains are stitched by location, chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. Since SDFHx1 has only QN, each chain inverts between neighbours.
+Scan chains
+~~~~~~~~~~~
+
+Every flip-flop is a scan flip-flop, except the first stage of each synchronizer. Sixteen chains are stitched by location after global placement, chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. The core flip-flops are split by x into 15 columns of equal count, and each column is walked in bands two rows high, east and west in turn, from south to north. The ring domain has few enough flip-flops (131) for one chain. No chain holds a synchronizer's first stage, so none can end on one. Since SDFH has only QN, each chain inverts between neighbours. Each chain starts at ``scan_in`` and ends at ``scan_out`` of its number, and the flow writes the order of every chain to ``reports/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+   * - 0 to 13
+     - ``core_clk``
+     - 948
+   * - 14
+     - ``core_clk``
+     - 949
+   * - 15
+     - ``ring_clk``
+     - 131
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built by the flow's clock stage from the following plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - buffers
+     - BUFx12f at the root, BUFx4, BUFx8 and BUFx12f below it, all LVT, the threshold voltage of the flip-flops
+   * - wire
+     - routed on M4 to M7 and estimated at M5's resistance and capacitance, since the kit's default estimate is for the lower layers and overstates the tree's delay
+   * - sinks
+     - clusters of at most 24 sinks within 40 um, with the levels balanced
+   * - gated branches
+     - the 128 syndrome-store ICG cells are sinks of the root tree, and each gated field gets a subtree of its own behind its ICG, balanced by the builder against the free registers
+   * - macro clock pins
+     - taken off the net while the tree is built, then each is joined to the nearest leaf that drives free core registers, so that a macro is clocked with the registers around it rather than ahead of them
+   * - skew
+     - registers on port paths within 30 ps of their mean arrival at every corner, which the sign-off limit for this kit sets; inside the core, what hold repair can absorb
+   * - insertion
+     - about 300 ps at the slow corner for ``core_clk``
+   * - slew
+     - at most 60 ps at every clock pin at the typical corner
+
+After the tree is built, the port budgets are read again against the registers' mean arrival, and setup and hold are repaired at the slow and fast corners together, in every mode, the functional mode first and last. Hold is repaired with a margin of 5 ps, and the macros' inputs take most of the hold buffers.
 
 Sizes and margins
 -----------------

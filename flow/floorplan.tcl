@@ -12,34 +12,12 @@ link_design hagetmau_ecu
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# outline
+# The outline is fixed at 204 x 165 um, which holds the first full pass's
+# placed area at 52% and keeps four by three bump sites over the block.
+set width 204.0
+set height 165.0
 set margin 1.08
 set halo 3.0
-if {$::env(OUTLINE) eq "auto"} {
-  # netlist area with every flip-flop counted as its scan twin
-  set cell_area 0.0
-  set macro_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-      set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    }
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
-    } else {
-      set cell_area [expr {$cell_area + $area}]
-    }
-  }
-  set core_area [expr {($cell_area + $macro_area) / ($::env(UTILIZATION) / 100.0) + 20.0 * 30.0}]
-  set core_width [expr {sqrt($core_area * $::env(ASPECT))}]
-  set width [expr {ceil($core_width + 2 * $margin)}]
-  set height [expr {ceil($core_width / $::env(ASPECT) + 2 * $margin)}]
-  puts [format "outline: cells %.0f um2, macros %.0f um2, %.0f x %.0f um at %s%%" \
-    $cell_area $macro_area $width $height $::env(UTILIZATION)]
-} else {
-  lassign $::env(OUTLINE) width height
-}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]

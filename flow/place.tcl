@@ -4,13 +4,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set primary_vt [lindex $::env(VT_LIST) 0]
 
-# tie cells near their loads, ahead of the scan tie below
-repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_$primary_vt/L]
-repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_$primary_vt/H]
-
 # Each DFFHQN becomes the SDFH of the same drive and threshold voltage, except
-# the first stage of a synchronizer. The scan inputs share one tie-low net
-# until the chains are stitched.
+# the first stage of a synchronizer. The scan inputs stay open until the
+# chains are stitched by location after global placement.
 set first_stages {}
 set in [open $build/sync_first_stage.txt]
 while {[gets $in name] >= 0} {
@@ -20,9 +16,6 @@ while {[gets $in name] >= 0} {
 }
 close $in
 
-set tie_net [odb::dbNet_create $block scan_tie_low]
-set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$primary_vt] u_scan_tie_low]
-[$tie findITerm L] connect $tie_net
 set scan_enable [$block findNet scan_en]
 
 set swapped 0
@@ -48,7 +41,6 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan findITerm SE] connect $scan_enable
-  [$scan findITerm SI] connect $tie_net
   incr swapped
 }
 if {$kept != [dict size $first_stages]} {
@@ -57,14 +49,13 @@ if {$kept != [dict size $first_stages]} {
 puts "scan: $swapped flip-flops swapped, $kept synchronizer first stages kept"
 global_connect
 
-set_dont_touch [get_nets scan_tie_low]
-
 # Case analysis holds different nets constant in each mode, and a constant net
 # is not repaired, so electrical repair runs in every mode. Timing repair runs
 # in the placement mode last.
+source flow/modes.tcl
 proc read_mode {mode} {
   sta::clear_sta
-  read_sdc $::env(SDC_DIR)/$mode.sdc
+  read_constraints $mode
   estimate_parasitics -placement
 }
 set place_mode $::env(PLACE_MODE)
@@ -72,7 +63,19 @@ set other_modes [lsearch -all -inline -not -exact $::env(MODES) $place_mode]
 
 read_sdc $::env(SDC_DIR)/$place_mode.sdc
 buffer_ports
+
+# buffer_ports leaves out the inputs that case analysis holds
+foreach name {scan_en test_mode} {
+  set pin [[$block findBTerm $name] getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_vt -net $name \
+    -location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$pin yMin]]] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+
+source flow/scan_chains.tcl
+repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_$primary_vt/L]
+repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_$primary_vt/H]
 estimate_parasitics -placement
 repair_design
 foreach mode $other_modes {
@@ -97,3 +100,4 @@ report_tns
 report_design_area
 
 write_db $build/4_place.odb
+write_verilog -remove_cells {TAPCELL*} $build/4_place.v

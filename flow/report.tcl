@@ -5,9 +5,18 @@ set mode $::env(MODE)
 set problems 0
 
 # constraints that match nothing
+source flow/modes.tcl
 utl::teeFileBegin $reports/sdc_$mode.log
-read_sdc $::env(SDC_DIR)/$mode.sdc
+read_constraints $mode
 utl::teeFileEnd
+
+# with the test inputs left free in shift, they need a start for check_setup;
+# their hold is not judged here
+if {$mode eq "shift"} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_input_delay 0 -clock core_clk $test_inputs
+  set_false_path -hold -from $test_inputs
+}
 set in [open $reports/sdc_$mode.log]
 set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|no valid objects|no objects).*$} [read $in]]
 close $in

@@ -7,17 +7,27 @@ set_thread_count $::env(THREADS)
 
 source $platform/liberty_suppressions.tcl
 
-# slow corner, macros from the run-time copies (typical only)
-foreach vt $::env(VT_LIST) {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+# Liberty by corner, macros from the run-time copies (typical only). A stage
+# that repairs hold loads the fast corner beside the slow one.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set corner_suffix {slow SS fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
 set macros {fakeram7_64x256 fakeregfile_64x64 fakeram7_128x64}
-foreach macro $macros {
-  read_liberty $build/lib/$macro.lib
+foreach corner $corners {
+  set pvt [dict get $corner_suffix $corner]
+  set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt $::env(VT_LIST) {
+    read_liberty {*}$corner_args $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${pvt}_nldm_211120.lib.gz
+    read_liberty {*}$corner_args $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${pvt}_nldm_220122.lib.gz
+    read_liberty {*}$corner_args $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${pvt}_nldm_211120.lib.gz
+    read_liberty {*}$corner_args $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${pvt}_nldm_211120.lib.gz
+    read_liberty {*}$corner_args $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${pvt}_nldm_220123.lib
+  }
+  foreach macro $macros {
+    read_liberty {*}$corner_args $build/lib/$macro.lib
+  }
 }
 
 # signals on M2 to M7, M8 and M9 for the supply only
@@ -32,6 +42,35 @@ proc load_design {odb} {
   set_layer_rc -layer M8 -resistance 0.01
   set_layer_rc -layer M9 -resistance 0.01
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+}
+
+# clock port of a register, traced back through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "no clock port found for [[$iterm getInst] getName]"
 }
 
 proc um {value} {

@@ -1,0 +1,225 @@
+source flow/setup.tcl
+load_design $build/4_place.odb
+set block [ord::get_db_block]
+set primary_vt [lindex $::env(VT_LIST) 0]
+
+read_sdc $::env(SDC_DIR)/$::env(PLACE_MODE).sdc
+
+# The kit's clock wire estimate is for the lower layers. The tree is routed
+# on M4 to M7, and M5 is the layer that it mostly takes.
+set_wire_rc -clock -layer M5
+
+# The macros' clock pins leave the tree while it is built, because the
+# builder would give them a tree of their own, clocked well ahead of the
+# registers. Each is hung on a nearby register leaf afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "CLOCK" && ![regexp {clk$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_clocks [list $iterm [clock_port $iterm]]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+set tree_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12f_ASAP7_75t_$primary_vt]
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_$primary_vt \
+  -buf_list $tree_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels
+
+# register leaves: tree buffers whose loads are flip-flop clock pins only,
+# reached from the clock port through buffers alone
+proc ungated_leaf {inst} {
+  if {![string match clkbuf* [$inst getName]]} {
+    return ""
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return ""
+    }
+  }
+  set upstream [[$inst findITerm A] getNet]
+  while {[llength [$upstream getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$upstream getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set upstream [[$driver findITerm A] getNet]
+  }
+  return [list $net [[lindex [$upstream getBTerms] 0] getName]]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  set leaf [ungated_leaf $inst]
+  if {$leaf ne ""} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y $inst [lindex $leaf 1]]
+  }
+}
+
+# Each macro gets a buffer of its own beside its clock pins, driven from the
+# net that feeds the nearest register leaf, so that it sits at the leaves'
+# level. Hung on a leaf itself, a macro came out up to 110 ps after the
+# registers, which hold repair answered with several buffers on every
+# macro input.
+set macro_pins {}
+foreach entry $macro_clocks {
+  lassign $entry iterm port
+  dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+set macro_buffers {}
+dict for {macro entries} $macro_pins {
+  lassign [lindex $entries 0] iterm port
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  set best_distance ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y leaf_inst leaf_port
+    if {$leaf_port ne $port} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf_inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no $port leaf for $macro"
+  }
+  set base [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_ram$} [string map {\\ {}} $macro] {}] _]
+  set buffer [odb::dbInst_create $block [$best getMaster] ${base}_clock_buffer]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block ${base}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  dict set macro_buffers $macro $buffer
+  puts [format "%s clocked by %s beside %s, %.1f um away" $macro [$buffer getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# The builder gives the 128 syndrome-store clock gates a tree of their own,
+# which it balances against the register tree only coarsely, and the macro
+# buffers above come out a little apart from the leaves. Buffers ahead of each
+# gate's clock pin, and of each macro buffer, bring their registers to the
+# free registers' mean arrival at the slow corner, one buffer a round.
+proc driving_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set_propagated_clock [all_clocks]
+set gate_of {}
+set delay_pin {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set gate [driving_gate [$inst findITerm CLK]]
+    if {$gate ne ""} {
+      dict set gate_of "[string map {\\ {}} [$inst getName]]/CLK" [$gate getName]
+      dict set delay_pin [$gate getName] "[$gate getName]/CLK"
+    }
+  }
+}
+dict for {macro buffer} $macro_buffers {
+  foreach iterm [[$block findInst $macro] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq [[[$buffer findITerm Y] getNet] getName]} {
+      dict set gate_of "[string map {\\ {}} $macro]/[[$iterm getMTerm] getName]" [$buffer getName]
+    }
+  }
+  dict set delay_pin [$buffer getName] "[$buffer getName]/A"
+}
+set delay_buffer BUFx4_ASAP7_75t_$primary_vt
+set step 10.0
+set inserted 0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set free {}
+  set gated {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    set latency [expr {[dict get $corners slow] * 1e12}]
+    set name [get_full_name $pin]
+    if {[dict exists $gate_of $name]} {
+      dict lappend gated [dict get $gate_of $name] $latency
+    } else {
+      lappend free $latency
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set added 0
+  set worst 0.0
+  dict for {gate latencies} $gated {
+    set deficit [expr {$target - [tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set worst [expr {max($worst, $deficit)}]
+    if {$deficit < $step} {
+      continue
+    }
+    set inst [$block findInst $gate]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list [dict get $delay_pin $gate]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name gate_delay -net_name gate_delay
+    incr added
+  }
+  set late [lsort -real -decreasing [lmap {gate latencies} $gated {expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $target}}]]
+  puts [format "gate balance round %d: free registers at %.1f ps, largest deficit %.1f ps, latest %.1f ps, %d buffers added" \
+    $round $target $worst [lindex $late 0] $added]
+  incr inserted $added
+  if {$added == 0} {
+    break
+  }
+}
+puts "gate balance: $inserted buffers ahead of the clock gates"
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1
+write_db $build/5_cts_tree.odb

@@ -1,0 +1,29 @@
+source flow/setup.tcl
+load_design $::env(REPAIR_IN)
+set mode $::env(MODE)
+
+# Timing from here counts the built tree, so the port budgets move to the
+# registers' mean arrival. Each mode is repaired in a session of its own,
+# because an input delay that refers to a register pin can't be replaced.
+set ::clock_tree_built 1
+source flow/modes.tcl
+read_constraints $mode
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -repair_tns 100
+}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $::env(REPAIR_OUT)
