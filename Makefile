@@ -27,10 +27,14 @@ PLACE_MODE ?= func
 # detailed routing runs at its own fixed thread count, so that it repeats
 ROUTE_THREADS ?= 8
 
+# the database that fill and the final views start from: the routed one, or
+# 5_3_eco after the ECO round
+FINAL_FROM ?= 5_2_route
+
 # corners loaded where hold is repaired
 REPAIR_CORNERS ?= slow fast
 
-export BUILD THREADS ROUTE_THREADS REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE
+export BUILD FINAL_FROM THREADS ROUTE_THREADS REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -38,7 +42,7 @@ MACRO_LIBS := $(BUILD)/lib/fakeram7_64x256.lib $(BUILD)/lib/fakeregfile_64x64.li
 MODE_SDC := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
 SDC_FILES := $(sort $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl))
 
-.PHONY: synth lib floorplan pdn ir_floorplan place cts grt route final gds report picture check FORCE
+.PHONY: synth lib floorplan pdn ir_floorplan place cts grt route eco final gds report picture check FORCE
 
 synth: $(BUILD)/1_synth.v
 lib: $(MACRO_LIBS)
@@ -49,10 +53,11 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 report: $(BUILD)/reports/timing.txt
-picture: $(BUILD)/reports/4_place.png
+picture: $(BUILD)/reports/4_place.png $(BUILD)/reports/6_final.png
 
 # A stage reruns when the content of its inputs changes. Its stamp holds
 # their hashes and settings, and is rewritten only when these differ, because
@@ -125,9 +130,22 @@ $(STAMPS)/route: FORCE
 $(BUILD)/5_2_route.odb: $(STAMPS)/route $(BUILD)/5_1_grt.odb
 	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
 
+# The last violations are repaired on the routed database against its own
+# extracted parasitics, and only the nets that the repair touched are routed
+# again.
+$(STAMPS)/extract: FORCE
+	$(call stamp,flow/setup.tcl flow/extract.tcl)
+$(BUILD)/5_2_route.spef: $(STAMPS)/extract $(BUILD)/5_2_route.odb
+	$(call run,5_2_extract,EXTRACT_IN=$(BUILD)/5_2_route.odb EXTRACT_OUT=$@ $(OPENROAD) flow/extract.tcl)
+
+$(STAMPS)/eco: FORCE
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/eco.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(REPAIR_CORNERS) $(ROUTE_THREADS))
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
+	$(call run,5_3_eco,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/eco.tcl)
+
 $(STAMPS)/final: FORCE
-	$(call stamp,flow/setup.tcl flow/final.tcl)
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final $(BUILD)/5_2_route.odb
+	$(call stamp,flow/setup.tcl flow/final.tcl,$(FINAL_FROM))
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final $(BUILD)/$(FINAL_FROM).odb
 	$(call run,6_final,$(OPENROAD) flow/final.tcl)
 
 # The GDS is streamed from the DEF with the platform's cell layouts. The
@@ -157,7 +175,9 @@ $(BUILD)/reports/timing.txt: $(STAMPS)/report $(BUILD)/4_place.odb
 $(STAMPS)/picture: FORCE
 	$(call stamp,flow/picture.tcl flow/picture.py)
 $(BUILD)/reports/4_place.png: $(STAMPS)/picture $(BUILD)/4_place.odb
-	$(call run,picture,$(OPENROAD) flow/picture.tcl && $(PYTHON) flow/picture.py)
+	$(call run,picture,$(OPENROAD) flow/picture.tcl && $(PYTHON) flow/picture.py 4_place)
+$(BUILD)/reports/6_final.png: $(STAMPS)/picture $(BUILD)/6_final.def
+	$(call run,picture_final,$(PYTHON) flow/picture.py 6_final)
 
 # the grid's feed points must be the sources that sign-off feeds
 define check_sources

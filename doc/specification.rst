@@ -5,6 +5,8 @@ Hagetmau-ECU checks each 64-byte line that one DDR5 subchannel returns against t
 
 The ports, the packet and register formats and the outcome of every request are fixed in the Hagetmau-ECU interface, and are not repeated here.
 
+The RTL is frozen. A later change to it needs a reason from a timing or layout report, a review or a failing test, and is recorded with that reason.
+
 Line format and arithmetic
 --------------------------
 
@@ -651,9 +653,9 @@ Both trees are built by the flow's clock stage from the following plan.
    * - sinks
      - clusters of at most 24 sinks within 40 um, with the levels balanced
    * - gated branches
-     - the 128 syndrome-store ICG cells are sinks of the root tree, and each gated field gets a subtree of its own behind its ICG, balanced by the builder against the free registers
+     - the 128 syndrome-store ICG cells are sinks of the root tree, and each gated field gets a subtree of its own behind its ICG; after the build, buffers ahead of each ICG's clock pin bring its registers to within 10 ps of the free registers' mean arrival at the slow corner
    * - macro clock pins
-     - taken off the net while the tree is built, then each is joined to the nearest leaf that drives free core registers, so that a macro is clocked with the registers around it rather than ahead of them
+     - taken off the net while the tree is built, then each macro gets a buffer of its own, of the leaf buffers' size, driven from the net that feeds the nearest free register leaf, and balanced like a gated branch
    * - skew
      - registers on port paths within 30 ps of their mean arrival at every corner, which the sign-off limit for this kit sets; inside the core, what hold repair can absorb
    * - insertion
@@ -661,7 +663,9 @@ Both trees are built by the flow's clock stage from the following plan.
    * - slew
      - at most 60 ps at every clock pin at the typical corner
 
-After the tree is built, the port budgets are read again against the registers' mean arrival, and setup and hold are repaired at the slow and fast corners together, in every mode, the functional mode first and last. Hold is repaired with a margin of 5 ps, and the macros' inputs take most of the hold buffers.
+After the tree is built, the port budgets are read again against the registers' mean arrival, and setup and hold are repaired at the slow and fast corners together, in every mode, the functional mode first and last. Hold is repaired with a margin of 5 ps. The 5% early and late derates apply to some 250 ps of clock path below the point where two registers' branches part, so every chain link from QN to SI and every input at its zero minimum delay needs hold buffers at the fast corner, about 16,000 in all.
+
+In shift, ``test_mode`` holds every ICG open by its test input, and OpenSTA then passes no clock edge through the ICG, which would leave the gated registers untimed in the flow. The flow therefore lets ``scan_en`` and ``test_mode`` switch when it repairs shift, which times the shift and capture paths together, while sign-off reads the shift SDC as written.
 
 Sizes and margins
 -----------------
@@ -885,6 +889,11 @@ Sign-off runs every run on the synthesized and the final netlist, which shows th
 * Gaps between the beats of a line (S3) are the gap cases of ``errors``.
 * A reply under forwarded traffic and a request to a busy node (S4) are cases of ``ring_log``.
 * A short core reset that could repeat a ring access (S5) is the handshake sweep of ``resets`` at 50 ns.
+
+Layout checks of the project
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the sign-off command, ``make signoff`` runs three checks of the project's own on the final layout and netlist. ``flow/check_layout.tcl`` holds the placed or routed database to the floorplan: 52% utilization within six points (cells, taps and macros over the core less the keep-out), at most 25% SLVT cells, no cell in the keep-out and no metal on M1 to M5 there, no metal of any layer under the sensor's bump, signal wiring on M2 to M7 only, the grid's straps on their planned layers, the pin sides and layers, the macros' places and orientations, and every chain traced through the netlist from ``scan_in`` to ``scan_out`` against ``reports/scan_chains.txt``. ``checks/scan_shift.py`` simulates the netlist in Icarus with the kit's cell models, shifts a different pseudo-random sequence through all sixteen chains at once, and checks each chain's length, its constant polarity and that no bit is unknown once the chain is full. ``checks/reset_x.py`` starts every flip-flop and macro at X, drives the data inputs with X, holds both resets for 50 ns and checks in every later cycle that ``rd_credit``, ``key_ready``, ``line_valid``, ``line_last``, ``line_corrected``, ``line_poison``, ``line_data`` and ``ring_out_valid`` are known. The same layout check runs in CI on the placed database.
 
 Mutants
 ~~~~~~~

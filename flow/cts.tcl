@@ -205,7 +205,7 @@ for {set round 0} {$round < 12} {incr round} {
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $delay_buffer -load_pins [list [dict get $delay_pin $gate]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name gate_delay -net_name gate_delay
+      -buffer_name gate_delay_buffer -net_name gate_delay_clock
     incr added
   }
   set late [lsort -real -decreasing [lmap {gate latencies} $gated {expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $target}}]]

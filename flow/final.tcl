@@ -1,12 +1,14 @@
 source flow/setup.tcl
-load_design $build/5_2_route.odb
+load_design $build/$::env(FINAL_FROM).odb
 set block [ord::get_db_block]
-set primary_vt [lindex $::env(VT_LIST) 0]
 
-# decap first where it fits, then plain fill
+# decap first where it fits, then plain fill, in every threshold voltage so
+# that each gap can take the implant of its neighbours
 set fill {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill ${cell}_ASAP7_75t_$primary_vt
+foreach vt $::env(VT_LIST) {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill ${cell}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill
 global_connect

@@ -1,4 +1,5 @@
 import os
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
@@ -17,15 +18,28 @@ config.produce_cell_outlines = True
 config.produce_routing = True
 config.produce_special_routing = True
 
-# cell rows by their M1, the keep-out and the bump pins; macros stay blank
+stage = sys.argv[1]
+
+# placed: cell rows by their M1; routed: the signal layers. Both show the
+# keep-out and the bump pins; macros stay blank.
 style = {
     "OUTLINE": (0x404040, 0x404040, 1),
-    "M1": (0x909090, 0x909090, 0),
     "PLACEMENT_BLK": (0xc02020, 0xe04040, 2),
     "M9.PIN": (0x20a020, 0x40c040, 0),
 }
+if stage == "4_place":
+    style["M1"] = (0x909090, 0x909090, 0)
+else:
+    style.update({
+        "M2": (0x8080c0, 0x8080c0, 0),
+        "M3": (0x80b080, 0x80b080, 0),
+        "M4": (0xc0a060, 0xc0a060, 0),
+        "M5": (0xc07070, 0xc07070, 0),
+        "M6": (0x60a0c0, 0x60a0c0, 0),
+        "M7": (0xa070c0, 0xa070c0, 0),
+    })
 view = lay.LayoutView()
-view.load_layout(os.path.join(build, "4_place.def"), options, "", True)
+view.load_layout(os.path.join(build, f"{stage}.def"), options, "", True)
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
@@ -41,4 +55,4 @@ while not layer.at_end():
     layer.next()
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.path.join(build, "reports", "4_place.png"), 900, 760)
+view.save_image(os.path.join(build, "reports", f"{stage}.png"), 900, 730)

@@ -3,8 +3,6 @@ load_design $build/5_1_grt.odb
 set_thread_count $::env(ROUTE_THREADS)
 
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/5_2_route_drc.rpt \
   -save_guide_updates \
   -verbose 1

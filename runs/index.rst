@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command that decided something. Timing is the worst setup slack at the SS corner with placement parasitics, before the clock tree, with the derates and uncertainty of the constraints. Hold, overflow and DRC count wait for the clock tree and routing.
+Each row is one run of the flow or of the sign-off command that decided something. Up to P3, timing is the worst setup slack at the SS corner with placement parasitics, before the clock tree, with the derates and uncertainty of the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -60,5 +60,44 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      - 69,674 cells, 53.8%
      - :doc:`first_placement`
+
+   * - F1, four engines, 204 x 165 um, placement
+     - placement, chains stitched
+     - func 2.5, shift 606.5, bist 2.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 69,779 cells, 52.2%
+     - :doc:`first_full_pass`
+   * - F1, clock tree and repair in every mode
+     - clock tree
+     - func -4.9
+     - func -4.9
+     - +5.0 (shift +4.7)
+     - not run
+     - not run
+     - 18,494 um2, 88,651 cells
+     - :doc:`first_full_pass`
+   * - F1, global route and repair
+     - global route
+     - func -22.4
+     - func -112.6
+     - -11.8
+     - 0
+     - not run
+     - 18,528 um2
+     - :doc:`first_full_pass`
+   * - F1, detailed route
+     - first pass of detailed routing, stopped in the second
+     - not extracted
+     -
+     -
+     - 0
+     - 27,089 router markers
+     - 
+     - :doc:`first_full_pass`
+
+From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 
 P3 was repeated by ``make ci`` in a fresh clone with an empty build folder, at four threads for the flow and eight jobs for the sign-off command, in 36 minutes: the same placed slack, cell count and utilization, the floorplan check passing, and the early sign-off run open only on the six sdc items in ``signoff/pending``.

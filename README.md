@@ -1,10 +1,10 @@
 # Hagetmau-ECU
 
-Hagetmau-ECU is the MAC-guided error correction unit of a server processor's memory encryption controller, one per DDR5 subchannel. It checks every 64-byte line against its 56-bit MAC (a polynomial hash over GF(2^64) with stored key powers, xored with an AES pad), and when the MAC fails it runs one trial per data device on the parity syndrome. A single matching trial names the failed device, which is corrected; anything else is poisoned. Lines leave in arrival order. A register ring on its own 100 MHz clock reaches the status, an error log and the memory BIST. The block is one flat ASAP7 design at 1.0 GHz (SS, 0.63 V, 100 C) with eleven SRAM macros.
+Hagetmau-ECU is the MAC-guided error correction unit of a server processor's memory encryption controller, one per DDR5 subchannel. It checks every 64-byte line against its 56-bit MAC (a polynomial hash over GF(2^64) with stored key powers, xored with an AES pad), and when the MAC fails it runs one trial per data device on the parity syndrome. A single matching trial names the failed device, which is corrected; anything else is poisoned. Lines leave in arrival order. A register ring on its own 100 MHz clock reaches the status, an error log and the memory BIST. The block is one flat ASAP7 design at 1.0 GHz (SS, 0.63 V, 100 C) with eleven SRAM macros, on a fixed outline of 204 x 165 um.
 
 ![placed layout](runs/placed.png)
 
-The picture is the placed design of run P3 (cells grey, macros white, the sensor keep-out hatched, bump pads green).
+The picture is the placed design of run F1 (cells grey, macros white, the sensor keep-out hatched, bump pads green).
 
 ## Targets and results
 
@@ -14,36 +14,40 @@ The picture is the placed design of run P3 (cells grey, macros white, the sensor
 | clean latency, last beat in to first beat out | at most 9 cycles | 8 | bench, latency |
 | corrected line rate | 64/N cycles (16 at N = 4) | 16 | bench, dead_device |
 | trial engines N | 4 or 8, nearest 50,000 cells | 4 (59,576 cells against 61,214 at N = 8, flat trial synthesis; 64,232 in the flow) | first synthesis |
-| placed setup slack at SS, func | within 5% of 1.0 ns | -0.6 ps | P3 |
-| placed setup slack at SS, bist | within 5% of 1.0 ns | -0.6 ps | P3 |
-| placed setup slack at SS, shift | within 5% of 10 ns | +753.7 ps | P3 |
-| static IR drop at 1.25 times the estimated power, floorplan | at most 3% | VDD 2.64%, VSS 2.88% (estimate) | P3 |
-| SLVT share | at most 25% of cells | 0.1% | P3 |
-| utilization | 52% | 53.8% placed (197 x 165 um) | P3 |
+| setup slack at SS, func, 1.0 GHz | 0 or more | -22.4 ps at global route (estimated parasitics, SS and FF loaded) | F1, global route |
+| hold slack, every mode | 0 or more | -11.8 ps at global route, func | F1, global route |
+| static IR drop at 1.25 times the workload's power | at most 3% (2.4% at the workload's power) | VDD 2.55%, VSS 2.48% (floorplan estimate at a toggle rate of 0.2) | F1, floorplan |
+| SLVT share | at most 25% of cells | 0.5% | F1, global route, layout check |
+| utilization | 52% | 52.2% placed, 57.4% with the clock trees and hold buffers | F1 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, CI |
 | line and branch coverage | 90% | passed | sign-off coverage, CI |
 
-Figures that rest on the macros' typical-only Liberty are estimates, and all timing here is at placement, before the clock tree and routing.
+Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect. None of the layout figures comes from the sign-off command yet, because F1's detailed routing did not finish.
 
 ## State
 
-Closed: the specification, interface and review table; the reference model with its self-tests; the RTL of every unit at full size; the self-checking testbench with eleven runs that pass; mutants and coverage; constraints for func, shift and bist; the flow from synthesis through placement, with the power grid and a floorplan IR estimate.
+The RTL is frozen. A later change to it needs a reason from a timing or layout report, a review or a failing test.
 
-Open: scan chain stitching, clock trees, routing, GDS, the full sign-off run and the outline freeze. `signoff/pending` lists the sign-off items that are known to fail, with their reasons. The design is not signed off.
+Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist; the flow through global routing with scan chains, clock trees and repair at both corners in every mode; the outline at 204 x 165 um; the scripts of the later stages and of the project's own checks.
+
+Open: the design is not signed off, and the whole sign-off run has not been made. F1's detailed routing left 27,089 markers after its first pass and had not converged when it was stopped, so there is no final database or GDS yet (`runs/first_full_pass.rst`). `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
 
 ## Use
 
-The sign-off command `signoff` must be installed on the machine, with OpenROAD, Yosys (with `read_slang`), Verilator 5 and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The project's checks are in `signoff/hagetmau_ecu.toml`.
+The sign-off command `signoff` must be installed on the machine, with OpenROAD, Yosys (with `read_slang`), Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The project's sign-off configuration is `signoff/hagetmau_ecu.toml`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench, mutants and design checks, the flow through placement with its own floorplan checks, and an early sign-off run on the placed database |
-| `make synth floorplan pdn place report` | the flow stages, each saving a checkpoint under `build/flow/` |
-| `make ir_floorplan` | static IR drop on the floorplan with estimated power |
-| `make check` | holds the placed design to the floorplan and scan targets |
+| `make ci` | the test command: the bench, mutants, coverage and design checks, the flow through placement with its own layout check, and an early sign-off run on the placed database |
+| `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist |
+| `make synth floorplan pdn place cts grt route final gds` | the flow stages, each saving a checkpoint under `build/flow/` |
+| `make eco FINAL_FROM=5_3_eco` | an ECO round on the routed database against its own extracted parasitics, and the final views from it |
+| `make report` | timing of the placed design in each mode |
+| `make check` | the layout check on the placed database, and the grid's feed points against the sign-off configuration |
+| `make scan_shift reset_x NETLIST=...` | the two gate-level simulations on any netlist |
 | `python3 -m unittest` | the reference model's self-tests |
 
-`build/` may be a link to a folder elsewhere. A stage is rebuilt when the content of its inputs changes.
+`build/` may be a link to a folder elsewhere. A stage is rebuilt when the content of its inputs changes. The flow runs at four threads, and detailed routing at eight.
 
 ## Layout of the repository
 
@@ -54,7 +58,8 @@ The sign-off command `signoff` must be installed on the machine, with OpenROAD, 
 | `tb/` | the testbench |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | the SDC of each mode |
-| `flow/` | synthesis, floorplan, grid, placement and report scripts |
+| `flow/` | synthesis, floorplan, grid, placement, scan, clock tree, routing, ECO, final and check scripts |
+| `checks/` | the scan shift and reset simulations |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface and review table |
 | `runs/` | the table of runs and their records |
