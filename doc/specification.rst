@@ -552,7 +552,7 @@ The lower east gets the logic that is idle at peak load, because the missing VSS
      - mirrored in pairs, so that each pair's pins face one shared channel
    * - ``u_log``
      - east of the keep-out, in the lower east
-     - pins facing west, toward the log logic
+     - mirrored so that the pins face east, away from the keep-out and toward the ring and log logic
 
 Both regfiles of a pair take bits 64i+63 to 64i of ``rd_data`` and drive the same bits of ``line_data``, so each pair sits under its own quarter of the north pins. The macro pins of this kit are all on one edge, on M4. Every macro sits on the placement grid with a halo of at least 3 um, and each pin channel is wide enough for about five hold buffers on every input pin, which the macros need at every corner.
 
@@ -663,7 +663,7 @@ Both trees are built by the flow's clock stage from the following plan.
    * - slew
      - at most 60 ps at every clock pin at the typical corner
 
-After the tree is built, the port budgets are read again against the registers' mean arrival, and setup and hold are repaired at the slow and fast corners together, in every mode, the functional mode first and last. Hold is repaired with a margin of 5 ps. The 5% early and late derates apply to some 250 ps of clock path below the point where two registers' branches part, so every chain link from QN to SI and every input at its zero minimum delay needs hold buffers at the fast corner, about 16,000 in all.
+After the tree is built, the port budgets are read again against the registers' mean arrival, and setup and hold are repaired at the slow and fast corners together, in every mode, the functional mode first and last. Hold is repaired with a margin of 5 ps. The 5% early and late derates apply to some 250 ps of clock path below the point where two registers' branches part, so every chain link from QN to SI and every input at its zero minimum delay needs hold buffers at the fast corner, about 17,000 in all.
 
 In shift, ``test_mode`` holds every ICG open by its test input, and OpenSTA then passes no clock edge through the ICG, which would leave the gated registers untimed in the flow. The flow therefore lets ``scan_en`` and ``test_mode`` switch when it repairs shift, which times the shift and capture paths together, while sign-off reads the shift SDC as written.
 

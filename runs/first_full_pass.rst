@@ -68,7 +68,7 @@ Global routing found no overflow in three extra iterations, with 29.9% of the re
 Detailed route
 --------------
 
-Detailed routing ran at eight threads from the global-route database and had not converged when the session's time ran out. Its first pass took 82 minutes and 29 GB and left 27,089 markers::
+Detailed routing ran at eight threads from the global-route database and was stopped before it converged. Its first pass took 82 minutes and 29 GB and left 27,089 markers::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
    CutSpcTbl            0      0      0      0    535      0    369      0     30      0     25      0
@@ -78,7 +78,7 @@ Detailed routing ran at eight threads from the global-route database and had not
    Short                0   1524     63   1219     48    958     41    357      5     39      4     18
    eolKeepOut           0   5844      0    950      0   1404      0    141      0     27      0      6
 
-The second pass was at 10% after three minutes when the session ended. The markers sit on M2 to M4, below the grid's M5 straps, which are joined to every M2 rail by a V2 to V4 stack every 2.7 um. The cut spacing markers on V3 and V4 point at those stacks, and M2 carries the rails, so the stacks may take much of the pin access layers' room. That is a reading of the table, not yet checked against the markers' places. The 16,754 hold buffers also crowd the cells, since each sits next to its load. The next run should read the markers' places first, then widen the M5 strap pitch or thin the M2 to M5 stacks where the IR margin allows it (the floorplan estimate is below), and judge the change at global route and on a first detailed pass.
+The second pass had reached 20% after 21 minutes, which put the end of routing hours away, and the run was stopped there. The markers sit on M2 to M4, the pin access layers. Global routing had counted the grid's straps and via stacks at only 3 to 5% of the tracks on M2 to M4 beyond the set adjustments (capacity cut by 48.8%, 38.3% and 24.6% against adjustments of 0.45, 0.35 and 0.2), and found no overflow, so the markers point at local crowding rather than at a shortage of tracks. The 17,254 hold buffers (15,412, 885 and 497 after the tree, 460 at global route) each sit next to their load, beside the scan flip-flops and the macros' pins, and they raise the cell count from 69,779 to about 89,000. The route stage now writes the markers after every pass, and the next run should read their places before it changes the grid, the hold margin or the density.
 
 The stages after routing were run on the global-route database instead, in a scratch build folder, to check their scripts: fill placed 107,886 cells in all three threshold voltages (the first attempt with LVT fill alone stopped at DPL-0050, no fill for the RVT implant), the GDS was streamed from the DEF in 10 seconds with the three fakeram cells empty as allowed, the layout check passed on the filled database, and the scan shift and reset simulations ran on its netlist, which has the clock trees and all hold buffers (results below). None of these is a result of F1, because that database is not routed.
 
@@ -87,7 +87,7 @@ Both simulations first failed to compile: the clock stage had named the gate del
    PASS scan_shift chains 16 flops 14352
    PASS reset_x outputs 8 known from 70.25 ns to 370.25 ns after a 50 ns reset
 
-Chains 0 to 13 arrive at ``scan_out`` in the polarity of ``scan_in`` and chains 14 and 15 inverted, as their lengths give, so the hold buffers in the chains invert nothing. On the same scratch database, with a copy of the sign-off configuration that points at it, these sign-off groups passed: placement, macros, grid, structure, equiv and rtl (RTL against the final netlist with ``scan_en`` and ``test_mode`` at 0; 193 of 45,281 compare points rest on 20,000 random cycles rather than a proof). Crossings failed first with 58 unlisted crossings, since the configuration named none. The configuration now lists the two handshake synchronizers, both resets and the two groups of handshake data as qualified, and crossings then passed, 9 of 9.
+Chains 0 to 13 arrive at ``scan_out`` in the polarity of ``scan_in`` and chains 14 and 15 inverted, as their lengths give, so the hold buffers in the chains invert nothing. On the same scratch database, with a copy of the sign-off configuration that points at it, these sign-off groups passed: placement, macros, grid, structure, equiv and rtl (RTL against the final netlist with ``scan_en`` and ``test_mode`` at 0; 193 of 45,281 compare points rest on 20,000 random cycles rather than a proof). Crossings failed first with 58 unlisted crossings, since the configuration named none. The configuration now lists the two handshake synchronizers, both resets and the two groups of handshake data as qualified, and crossings then passed, 9 of 9. The gate simulation group passed 22 of 22 items, every bench run on the synthesized netlist and on this netlist from three random starts and from all ones, the two BIST runs among them. Power and drop could not run there, because the command extracts its parasitics from routed wires (``extraction found no routed net``).
 
 IR drop at the floorplan
 ------------------------
@@ -97,4 +97,4 @@ The floorplan estimate for the fixed outline, with every cell at a toggle rate o
 Not run
 -------
 
-The ECO stage (``flow/extract.tcl`` and ``flow/eco.tcl``), the final database of F1, its GDS, the whole sign-off run and ``make signoff`` were not run, because detailed routing did not finish. The sign-off groups that need no layout were run on their own and passed: lock, design, size, bench, coverage and mutants (29 of 30 and 19 of 20), and the gate simulation of the synthesized netlist (11 runs).
+The ECO stage (``flow/extract.tcl`` and ``flow/eco.tcl``), the final database of F1, its GDS, the whole sign-off run and ``make signoff`` were not run, because detailed routing did not finish. The sign-off groups that need no layout were run on their own and passed: lock, design, size, bench, coverage and mutants (29 of 30 and 19 of 20).

@@ -89,7 +89,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 18,528 um2
      - :doc:`first_full_pass`
    * - F1, detailed route
-     - first pass of detailed routing, stopped in the second
+     - first pass of detailed routing, stopped at 20% of the second
      - not extracted
      -
      -
@@ -101,3 +101,5 @@ Each row is one run of the flow or of the sign-off command that decided somethin
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 
 P3 was repeated by ``make ci`` in a fresh clone with an empty build folder, at four threads for the flow and eight jobs for the sign-off command, in 36 minutes: the same placed slack, cell count and utilization, the floorplan check passing, and the early sign-off run open only on the six sdc items in ``signoff/pending``.
+
+F1's placement was repeated by ``.ci/run`` in a fresh clone with an empty build folder and an empty HOME: the same cell count, utilization and slack in all three modes, the layout check passing, and the early sign-off run open only on the sdc items in ``signoff/pending``.
