@@ -78,7 +78,17 @@ Detailed routing ran at eight threads from the global-route database and was sto
    Short                0   1524     63   1219     48    958     41    357      5     39      4     18
    eolKeepOut           0   5844      0    950      0   1404      0    141      0     27      0      6
 
-The second pass had reached 20% after 21 minutes, which put the end of routing hours away, and the run was stopped there. The markers sit on M2 to M4, the pin access layers. Global routing had counted the grid's straps and via stacks at only 3 to 5% of the tracks on M2 to M4 beyond the set adjustments (capacity cut by 48.8%, 38.3% and 24.6% against adjustments of 0.45, 0.35 and 0.2), and found no overflow, so the markers point at local crowding rather than at a shortage of tracks. The 17,254 hold buffers (15,412, 885 and 497 after the tree, 460 at global route) each sit next to their load, beside the scan flip-flops and the macros' pins, and they raise the cell count from 69,779 to about 89,000. The route stage now writes the markers after every pass, and the next run should read their places before it changes the grid, the hold margin or the density.
+The second pass had reached 20% after 21 minutes, which put the end of routing hours away, and the run was stopped there. The markers sit on M2 to M4, the pin access layers. Global routing had counted the grid's straps and via stacks at only 3 to 5% of the tracks on M2 to M4 beyond the set adjustments (capacity cut by 48.8%, 38.3% and 24.6% against adjustments of 0.45, 0.35 and 0.2), and found no overflow, so the markers point at local crowding rather than at a shortage of tracks. The 17,254 hold buffers (15,412, 885 and 497 after the tree, 460 at global route) each sit next to their load, beside the scan flip-flops and the macros' pins, and they raise the cell count from 69,779 to about 89,000. A count of cell area in 10 um bins shows where::
+
+   bin (um)               placed    global route   hold buffers
+   x 150-160, y 80-90     59.2%     95.0%           90
+   x 160-170, y 70-80     59.9%     87.2%          117
+   x 170-180, y 90-100              87.2%          139
+   x 130-140, y 70-80               86.8%          138
+
+   bins over 70%          0         37 of 306
+
+Placement left no bin above 60%, and the tree stage's hold buffers then filled the east half, where the syndrome store, the trial bank and their scan chains sit, to 80 to 95%. That crowding, not the grid, is the likely cause of the markers. The next run should give the hold buffers room (padding on the scan flip-flops through placement, or a spreading pass after hold repair) and cut their number, and judge both by these bins at global route. The route stage now writes the markers after every pass, so that their places can be checked against the bins.
 
 The stages after routing were run on the global-route database instead, in a scratch build folder, to check their scripts: fill placed 107,886 cells in all three threshold voltages (the first attempt with LVT fill alone stopped at DPL-0050, no fill for the RVT implant), the GDS was streamed from the DEF in 10 seconds with the three fakeram cells empty as allowed, the layout check passed on the filled database, and the scan shift and reset simulations ran on its netlist, which has the clock trees and all hold buffers (results below). None of these is a result of F1, because that database is not routed.
 
