@@ -83,8 +83,8 @@ The second pass had reached 20% after 21 minutes, which put the end of routing h
    bin (um)               placed    global route   hold buffers
    x 150-160, y 80-90     59.2%     95.0%           90
    x 160-170, y 70-80     59.9%     87.2%          117
-   x 170-180, y 90-100              87.2%          139
-   x 130-140, y 70-80               86.8%          138
+   x 170-180, y 90-100    58.7%     87.2%          139
+   x 130-140, y 70-80     58.5%     86.8%          138
 
    bins over 70%          0         37 of 306
 
