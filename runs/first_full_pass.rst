@@ -88,7 +88,7 @@ The second pass had reached 20% after 21 minutes, which put the end of routing h
 
    bins over 70%          0         37 of 306
 
-Placement left no bin above 60%, and the tree stage's hold buffers then filled the east half, where the syndrome store, the trial bank and their scan chains sit, to 80 to 95%. That crowding, not the grid, is the likely cause of the markers. The next run should give the hold buffers room (padding on the scan flip-flops through placement, or a spreading pass after hold repair) and cut their number, and judge both by these bins at global route. About 5,300 of the 8,400 endpoints that missed hold after the tree were chain links from QN to SI. The chains are stitched before the tree exists, so neighbours in a chain often hang on different leaves and pay the derates on both branches; restitching after the tree, leaf by leaf, would keep most links on one leaf. The route stage now writes the markers after every pass, so that their places can be checked against the bins.
+Placement left no bin above 60%, and the tree stage's hold buffers then filled the east half, where the syndrome store, the trial bank and their scan chains sit, to 80 to 95%. That crowding, not the grid, is the likely cause of the markers. The next run should give the hold buffers room (padding on the scan flip-flops through placement, or a spreading pass after hold repair) and cut their number, and judge both by these bins at global route. Of the 6,377 endpoints below zero hold slack after the tree (8,364 within the 5 ps margin), 5,336 were chain links from QN to SI. The chains are stitched before the tree exists, so neighbours in a chain often hang on different leaves and pay the derates on both branches; restitching after the tree, leaf by leaf, would keep most links on one leaf. The route stage now writes the markers after every pass, so that their places can be checked against the bins.
 
 The stages after routing were run on the global-route database instead, in a scratch build folder, to check their scripts: fill placed 107,886 cells in all three threshold voltages (the first attempt with LVT fill alone stopped at DPL-0050, no fill for the RVT implant), the GDS was streamed from the DEF in 10 seconds with the three fakeram cells empty as allowed, the layout check passed on the filled database, and the scan shift and reset simulations ran on its netlist, which has the clock trees and all hold buffers (results below). None of these is a result of F1, because that database is not routed.
 
