@@ -39,7 +39,7 @@ The sign-off command `signoff` must be installed on the machine, with OpenROAD, 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the bench, mutants, coverage and design checks, the flow through placement with its own layout check, and an early sign-off run on the placed database |
-| `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist |
+| `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (not yet run to the end, since detailed routing has not converged) |
 | `make synth floorplan pdn place cts grt route final gds` | the flow stages, each saving a checkpoint under `build/flow/` |
 | `make final FINAL_FROM=5_3_eco` | an ECO round on the routed database against its own extracted parasitics, with only the touched nets routed again, and the final views from it (written, not yet run) |
 | `make report` | timing of the placed design in each mode |
