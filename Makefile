@@ -100,12 +100,12 @@ $(BUILD)/reports/ir_floorplan.txt: $(STAMPS)/ir_floorplan $(BUILD)/3_pdn.odb
 	$(call run,ir_floorplan,$(OPENROAD) flow/ir_floorplan.tcl)
 
 $(STAMPS)/place: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/scan_chains.tcl flow/place.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES))
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/place.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES))
 $(BUILD)/4_place.odb: $(STAMPS)/place $(BUILD)/3_pdn.odb
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/cts.tcl flow/repair.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/scan_stitch.tcl flow/scan_tree.tcl flow/hold.tcl flow/cts.tcl flow/repair.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
 $(BUILD)/5_cts.odb: $(STAMPS)/cts $(BUILD)/4_place.odb
 	$(call run,5_cts,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/cts.tcl)
 	@previous=$(BUILD)/5_cts_tree.odb; \
@@ -121,7 +121,7 @@ repair_mode:
 	$(call run,5_repair_$(MODE),CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/repair.tcl)
 
 $(STAMPS)/grt: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/grt.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/hold.tcl flow/grt.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt $(BUILD)/5_cts.odb
 	$(call run,5_1_grt,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/grt.tcl)
 
@@ -139,7 +139,7 @@ $(BUILD)/5_2_route.spef: $(STAMPS)/extract $(BUILD)/5_2_route.odb
 	$(call run,5_2_extract,EXTRACT_IN=$(BUILD)/5_2_route.odb EXTRACT_OUT=$@ $(OPENROAD) flow/extract.tcl)
 
 $(STAMPS)/eco: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/eco.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(REPAIR_CORNERS) $(ROUTE_THREADS))
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/hold.tcl flow/eco.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(REPAIR_CORNERS) $(ROUTE_THREADS))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
 	$(call run,5_3_eco,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/eco.tcl)
 
@@ -206,8 +206,8 @@ SIGNOFF_OUT ?= build/signoff/full
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/hagetmau_ecu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
-	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) flow/check_layout.tcl || status=1; \
-	$(MAKE) --no-print-directory -k scan_shift reset_x NETLIST=$(BUILD)/6_final.v || status=1; \
+	CHECK_DB=$(BUILD)/6_final.odb CHAIN_LIST=$(BUILD)/reports/scan_chains_tree.txt $(OPENROAD) flow/check_layout.tcl || status=1; \
+	$(MAKE) --no-print-directory -k scan_shift reset_x NETLIST=$(BUILD)/6_final.v CHAINS=$(BUILD)/reports/scan_chains_tree.txt || status=1; \
 	exit $$status
 
 # scan shift and reset simulations of a gate-level netlist

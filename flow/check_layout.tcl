@@ -616,8 +616,9 @@ if {$unchained > 0} {
   puts "$unchained scan flip-flops in no chain"
 }
 
-# chains against the list that the flow wrote
-set chain_list $reports/scan_chains.txt
+# chains against the list that the flow wrote: placement's order, or the
+# clock tree's order (CHAIN_LIST) for a database from the tree stage on
+set chain_list [expr {[info exists ::env(CHAIN_LIST)] ? $::env(CHAIN_LIST) : "$reports/scan_chains.txt"}]
 set listed {}
 if {[catch {open $chain_list} in]} {
   fail "cannot read the chain list $chain_list"

@@ -218,6 +218,8 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "gate balance: $inserted buffers ahead of the clock gates"
 
+source flow/scan_tree.tcl
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ set_thread_count $::env(ROUTE_THREADS)
 
 set ::clock_tree_built 1
 source flow/modes.tcl
+source flow/hold.tcl
 read_constraints $::env(PLACE_MODE)
 set_propagated_clock [all_clocks]
 foreach corner $corners {
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+repair_hold 2 5
 
 # Only new and resized cells move in legalization, and only their nets lose
 # their wires, so that the rest of the routing stands.

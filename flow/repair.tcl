@@ -7,6 +7,7 @@ set mode $::env(MODE)
 # because an input delay that refers to a register pin can't be replaced.
 set ::clock_tree_built 1
 source flow/modes.tcl
+source flow/hold.tcl
 read_constraints $mode
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -15,7 +16,7 @@ repair_design
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -repair_tns 100
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_hold 5 40
 detailed_placement
 optimize_mirroring
 check_placement
