@@ -218,6 +218,24 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "gate balance: $inserted buffers ahead of the clock gates"
 
+# Useful skew for the one port path that the placed design could not close:
+# pad_key_id selects a bit of the 64-bit loaded-key vector into
+# u_ingress.open_loaded, whose budget counts from the registers' mean arrival.
+# After run F1's tree the register was clocked 22.5 ps before the mean (slow
+# corner, func), and the path failed by 4.9 ps after the tree and by 22.4 ps at
+# global route. Its own paths onward had 158 ps of slack, so one buffer ahead
+# of its clock pin moves it to the mean.
+foreach name {u_ingress.open_loaded$_DFFE_PP_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no register $name for useful skew"
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $delay_buffer -load_pins [list "$name/CLK"] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name skew_buffer -net_name skew_clock
+}
+
 source flow/scan_tree.tcl
 
 detailed_placement
