@@ -238,6 +238,21 @@ foreach name {u_ingress.open_loaded$_DFFE_PP_} {
 
 source flow/scan_tree.tcl
 
+# The 128 syndrome-store clock gates sit together where their enables are
+# decoded, with the root buffers of their subtrees beside them: one 10 um bin
+# east of the keep-out held 44 gates and 115 buffers at 88% of its area. A site
+# of room on each side of every clock gate and tree buffer gives their pins
+# access from M2.
+set padded 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]
+      || [regexp {^(clkbuf|gate_delay_buffer|skew_buffer)|_clock_buffer$} [$inst getName]]} {
+    dpl::set_padding_inst $inst 1 1
+    incr padded
+  }
+}
+puts "clock cells padded: $padded"
+
 detailed_placement
 check_placement
 estimate_parasitics -placement
