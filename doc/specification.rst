@@ -620,6 +620,8 @@ Scan chains
 
 Every flip-flop is a scan flip-flop, except the first stage of each synchronizer. Sixteen chains are stitched by location after global placement, chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. The core flip-flops are split by x into 15 columns of equal count, and each column is walked in bands two rows high, east and west in turn, from south to north. The ring domain has few enough flip-flops (131) for one chain. No chain holds a synchronizer's first stage, so none can end on one. Since SDFH has only QN, each chain inverts between neighbours. Each chain starts at ``scan_in`` and ends at ``scan_out`` of its number, and the flow writes the order of every chain to ``reports/scan_chains.txt``.
 
+Once the clock trees are built, the clock stage stitches the chains again in the order of the trees (``flow/scan_tree.tcl``). It walks each tree from its clock port, always to the nearest branch not yet taken, so that the flip-flops of one leaf buffer follow each other and each leaf follows a near one, and it cuts the core list into 15 chains of the same counts as above. The order by location alone puts neighbours in a chain on different branches, and each QN-to-SI link then pays the derated clock path below the point where the branches part (`Clock trees`_). The final order is written to ``reports/scan_chains_tree.txt``, against which the routed layout and the scan shift simulation are checked.
+
 .. list-table::
    :header-rows: 1
 
@@ -658,12 +660,16 @@ Both trees are built by the flow's clock stage from the following plan.
      - taken off the net while the tree is built, then each macro gets a buffer of its own, of the leaf buffers' size, driven from the net that feeds the nearest free register leaf, and balanced like a gated branch
    * - skew
      - registers on port paths within 30 ps of their mean arrival at every corner, which the sign-off limit for this kit sets; inside the core, what hold repair can absorb
+   * - useful skew
+     - one buffer ahead of the clock pin of ``u_ingress.open_loaded``, the register of the loaded-key lookup that ``pad_key_id`` selects, which the tree otherwise clocks about 22 ps before the mean and whose port path then fails; its paths onward have over 150 ps of slack
+   * - placement
+     - a site of room on each side of every clock gate and tree buffer when the tree is legalized, since the syndrome store's gates and the roots of their subtrees crowd one spot east of the keep-out
    * - insertion
      - about 300 ps at the slow corner for ``core_clk``
    * - slew
      - at most 60 ps at every clock pin at the typical corner
 
-After the tree is built, the port budgets are read again against the registers' mean arrival, and setup and hold are repaired at the slow and fast corners together, in every mode, the functional mode first and last. Hold is repaired with a margin of 5 ps. The 5% early and late derates apply to some 250 ps of clock path below the point where two registers' branches part, so every chain link from QN to SI and every input at its zero minimum delay needs hold buffers at the fast corner, about 17,000 in all.
+After the tree is built, the port budgets are read again against the registers' mean arrival, and setup and hold are repaired at the slow and fast corners together, in every mode, the functional mode first and last. Hold is repaired with a margin of 5 ps. The 5% early and late derates apply to the clock path below the point where two registers' branches part, some 250 ps between leaves far apart, so every input at its zero minimum delay, and every chain link between registers on distant branches, needs hold delay at the fast corner. The chains are therefore stitched again in the tree's order once it is built (`Scan chains`_), and hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which are barred for every other step. In run F1, with chains in placement order and buffers only, hold repair took about 17,000 buffers.
 
 In shift, ``test_mode`` holds every ICG open by its test input, and OpenSTA then passes no clock edge through the ICG, which would leave the gated registers untimed in the flow. The flow therefore lets ``scan_en`` and ``test_mode`` switch when it repairs shift, which times the shift and capture paths together, while sign-off reads the shift SDC as written.
 

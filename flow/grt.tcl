@@ -12,10 +12,12 @@ set_propagated_clock [all_clocks]
 # run F1 (0.45, 0.35, 0.2) the first detailed-routing pass left 21,000 of its
 # 27,089 markers on M2 to M4, 13,000 of them on M2 (end-of-line keep-out,
 # rechecks, shorts) at 49% use of the M2 that global routing was given, so
-# more of the short connections are now sent up.
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.3
+# more of the short connections are sent up. On run F2's repaired tree,
+# 0.6, 0.45 and 0.3 overflowed and was still removing it after 21 extra
+# rounds; 0.5, 0.4 and 0.25 routed without overflow.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.2
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
