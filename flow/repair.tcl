@@ -1,5 +1,10 @@
 source flow/setup.tcl
 load_design $::env(REPAIR_IN)
+# the clock wires at the estimate that the tree was built and balanced with
+# (flow/cts.tcl); with the kit's default, clock arrival at the fast corner
+# read 80 ps later than at global route in run F2, and hold was repaired
+# against the wrong skew
+set_wire_rc -clock -layer M5
 set mode $::env(MODE)
 
 # Timing from here counts the built tree, so the port budgets move to the
