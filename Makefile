@@ -24,8 +24,10 @@ SDC_DIR ?= constraints
 MODES ?= func shift bist
 PLACE_MODE ?= func
 
-# detailed routing runs at its own fixed thread count, so that it repeats
+# detailed routing runs at its own fixed thread count, so that it repeats;
+# ROUTE_END_ITER, if set, stops it after that many passes
 ROUTE_THREADS ?= 8
+ROUTE_END_ITER ?=
 
 # the database that fill and the final views start from: the routed one, or
 # 5_3_eco after the ECO round
@@ -34,7 +36,7 @@ FINAL_FROM ?= 5_2_route
 # corners loaded where hold is repaired
 REPAIR_CORNERS ?= slow fast
 
-export BUILD FINAL_FROM THREADS ROUTE_THREADS REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE
+export BUILD FINAL_FROM THREADS ROUTE_THREADS ROUTE_END_ITER REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -126,7 +128,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt $(BUILD)/5_cts.odb
 	$(call run,5_1_grt,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/grt.tcl)
 
 $(STAMPS)/route: FORCE
-	$(call stamp,flow/setup.tcl flow/route.tcl,$(ROUTE_THREADS))
+	$(call stamp,flow/setup.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER))
 $(BUILD)/5_2_route.odb: $(STAMPS)/route $(BUILD)/5_1_grt.odb
 	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
 

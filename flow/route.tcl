@@ -4,10 +4,14 @@ set_thread_count $::env(ROUTE_THREADS)
 
 # markers are written after every pass, so that a run that does not converge
 # still shows where they are
+# ROUTE_END_ITER, when set, ends routing after that many passes, markers
+# and all, for a pass that must reach the later stages in a given time
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne "" ? [list -droute_end_iter $::env(ROUTE_END_ITER)] : {}}]
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
   -drc_report_iter_step 1 \
   -save_guide_updates \
-  -verbose 1
+  -verbose 1 \
+  {*}$end_iter
 
 write_db $build/5_2_route.odb
