@@ -204,10 +204,13 @@ ci:
 # project's own checks on the final layout and netlist. Every step runs, and
 # the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff/full
+# --record writes the run's figures to runs/signoff.csv, which later runs are
+# held to
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/hagetmau_ecu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/hagetmau_ecu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb CHAIN_LIST=$(BUILD)/reports/scan_chains_tree.txt $(OPENROAD) flow/check_layout.tcl || status=1; \
 	$(MAKE) --no-print-directory -k scan_shift reset_x NETLIST=$(BUILD)/6_final.v CHAINS=$(BUILD)/reports/scan_chains_tree.txt || status=1; \
 	exit $$status
