@@ -25,7 +25,8 @@ MODES ?= func shift bist
 PLACE_MODE ?= func
 
 # detailed routing runs at its own fixed thread count, so that it repeats;
-# ROUTE_END_ITER, if set, stops it after that many passes
+# ROUTE_END_ITER, if set, is the last pass that it runs, counted from 0
+# (1 gave two passes in run F3)
 ROUTE_THREADS ?= 8
 ROUTE_END_ITER ?=
 

@@ -669,7 +669,7 @@ Both trees are built by the flow's clock stage from the following plan.
    * - slew
      - at most 60 ps at every clock pin at the typical corner
 
-After the tree is built, the port budgets are read again against the registers' mean arrival, and setup and hold are repaired at the slow and fast corners together, in every mode, the functional mode first and last. Hold is repaired with a margin of 5 ps. The 5% early and late derates apply to the clock path below the point where two registers' branches part, some 250 ps between leaves far apart, so every input at its zero minimum delay, and every chain link between registers on distant branches, needs hold delay at the fast corner. The chains are therefore stitched again in the tree's order once it is built (`Scan chains`_), and hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which are barred for every other step. In run F1, with chains in placement order and buffers only, hold repair took about 17,000 buffers.
+After the tree is built, the port budgets are read again against the registers' mean arrival, and setup and hold are repaired at the slow and fast corners together, in every mode, the functional mode first and last. Hold is repaired with a margin of 5 ps. The 5% early and late derates apply to the clock path below the point where two registers' branches part, some 250 ps between leaves far apart, so every input at its zero minimum delay, and every chain link between registers on distant branches, needs hold delay at the fast corner. The chains are therefore stitched again in the tree's order once it is built (`Scan chains`_), and hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which are barred for every other step. In run F1, with chains in placement order and buffers only, hold repair took about 17,000 buffers; in run F3, with both changes, it took 1,294 delay cells. The repair sessions estimate the clock wires at M5, as the tree stage does, so that they repair against the skews that the tree was balanced for.
 
 In shift, ``test_mode`` holds every ICG open by its test input, and OpenSTA then passes no clock edge through the ICG, which would leave the gated registers untimed in the flow. The flow therefore lets ``scan_en`` and ``test_mode`` switch when it repairs shift, which times the shift and capture paths together, while sign-off reads the shift SDC as written.
 

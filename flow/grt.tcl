@@ -31,6 +31,12 @@ repair_hold 5 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
+# The incremental pass routes the repaired nets around the routes already
+# there. In run F3 it gave one data net 375 ps of wire (53.7 fF, -222 ps of
+# setup) and a gated clock net 90 ps, after repair had met setup and hold.
+# Every net is therefore routed again from scratch.
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_final.rpt -verbose
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
