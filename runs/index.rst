@@ -97,6 +97,51 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 27,089 router markers
      - 
      - :doc:`first_full_pass`
+   * - F2, chains in tree order, delay cells for hold, clock tree and repair
+     - clock tree
+     - func -5.9
+     - func -5.9
+     - +5.1
+     - not run
+     - not run
+     - 17,427 um2
+     - :doc:`second_full_pass`
+   * - F2, global route and repair
+     - global route; detailed routing stopped 40% into its first pass
+     - func -25.7
+     - func -119.0
+     - -36.6
+     - 0
+     - 7,301 markers at 40% of the first pass
+     - 17,437 um2
+     - :doc:`second_full_pass`
+   * - F3, repair at the tree's clock wire estimate
+     - clock tree
+     - func -1.8
+     - func -1.8
+     - +5.0
+     - not run
+     - not run
+     - 17,354 um2, 77,714 instances with taps, 1,294 delay cells
+     - :doc:`second_full_pass`
+   * - F3, global route, repair, every net routed again
+     - global route
+     - func -90.2
+     - func -1,437
+     - -99.4
+     - 0
+     - not run
+     - 17,359 um2
+     - :doc:`second_full_pass`
+   * - F3, detailed route
+     - first pass of detailed routing; second pass running
+     - not extracted
+     -
+     -
+     - 0
+     - 29,648 router markers after the first pass
+     -
+     - :doc:`second_full_pass`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 

@@ -1,0 +1,67 @@
+Second full pass
+================
+
+Runs F2 and F3 start from F1's placement, which ``make place`` repeated exactly (func +2.5 ps, shift +606.5 ps, bist +2.5 ps, 69,779 cells, 52.2%), and change the stages from the clock tree on. F2 went through global routing and was stopped in its first pass of detailed routing; F3 went on into detailed routing. Every stage ran at four threads, and detailed routing at eight.
+
+What changed after F1
+---------------------
+
+Each change answers a figure of F1's record (:doc:`first_full_pass`) or of these runs.
+
+* The chains are stitched again once the tree is built, in the tree's order (``flow/scan_tree.tcl``). On a copy of F1's tree database, the func mode's endpoints below zero hold slack fell from 6,377 (5,336 of them SI) to 1,105 (36 SI).
+* Hold repair may use the delay cells HB1xp67 to HB4xp67, which stay barred for every other step (``flow/hold.tcl``). On the same copy, func hold repair took 2,055 delay cells where it had taken 6,217 buffers, for 240 um2 less area.
+* One buffer ahead of the clock pin of ``u_ingress.open_loaded`` moves that register, 22.5 ps before the mean arrival in F1, to the mean (useful skew on the one port path that placement could not close).
+* Clock gates and tree buffers get a site of room on each side when the tree is legalized: one 10 um bin east of the keep-out held 44 of the store's gates and 115 buffers at 88% of its area.
+* From F3 on, the repair sessions after the tree estimate clock wires at M5, as the tree stage does (see F2 below).
+* Global routing routes every net again after its repair, since the incremental pass had detoured repaired nets (see F3 below).
+
+F2
+--
+
+The tree stage balanced the 128 clock gates and 11 macro buffers with 97 buffers, as in F1, and the chains in tree order came to 90,016 um between neighbours, against 28,135 um in placement's order (795 links over 20 um). Repair in func, shift, bist and func ended at -5.89 ps setup (one endpoint) and +5.11 ps hold, 17,427 um2, with about 2,000 delay cells for hold in place of F1's 16,794 buffers.
+
+Global routing at reserves of 0.5, 0.4 and 0.25 on M2 to M4 found no overflow after 21 extra rounds, but the M2 demand was that of F1 (241,846 against 240,806), so the larger reserve moved nothing off M2; F3 went back to F1's 0.45, 0.35 and 0.2. After repair at global route the design read -25.7 ps setup and -36.6 ps hold (70 hold endpoints). The clock paths showed that the repair sessions had seen another clock than global routing did::
+
+   u_mac.residual[1]/CLK, fast corner
+     repair sessions (kit's clock wire estimate)   254.4 ps
+     global route                                  174.7 ps
+
+The tree stage estimates clock wires at M5, but the repair sessions had used the kit's default, so hold was repaired against skews that global routing did not confirm. F2's detailed routing was stopped about 40 minutes into its first pass (7,301 markers counted at 40%), once this was known, to give the cores to F3.
+
+F3
+--
+
+The same tree with the repair sessions at the M5 estimate: func hold repair took 1,284 delay cells (worst hold before repair -55.6 ps, against -92.6 ps in F2), and the four sessions ended at -1.84 ps setup, +5.02 ps hold, 17,354 um2 and 77,714 instances with taps, of which 1,294 are delay cells. Shift and bist added 7 and 3.
+
+Global routing at 0.45, 0.35 and 0.2 needed 14 extra rounds (F1: 3) and then found no overflow, 31.6% of the resources used (M2 50.3%, M3 51.4%, M4 37.8%), 859,927 um. At reserves of 0.5, 0.4 and 0.25 it was still removing overflow after 53 rounds and was stopped. Repair at global-route parasitics then met setup (+0.75 ps) and hold (+5.05 ps, 19 delay cells). The incremental routing of the repaired nets that closes the stage brought it to -222 ps setup and -41.8 ps hold: one data net (``place8316`` to ``_105572_``) took 375 ps of wire at 53.7 fF, and a gated clock net of the store 90 ps. The stage now routes every net again after repair; that gave 884,695 um of wire after 23 extra rounds, and -90.2 ps setup (22 endpoints) and -99.4 ps hold (17 endpoints) at global-route parasitics.
+
+The detours are in one place. Comparing each net's guides with the half-perimeter of its pins, 3,005 nets run over 50 um beyond it, and the worst 25 (250 to 400 um beyond) start in the band south of the keep-out, x 95 to 135 um and y 0 to 25 um, among them five gated clock nets of the store. The keep-out takes M1 to M5 and the bump square all layers, so traffic between the south-west and the south-east squeezes through the 17.5 um strip under the keep-out, which placement also fills. Global routing resolves that overflow by detours rather than by layer, and the detours then decide timing. This is the next run's first problem: fewer cells in the strip, or a channel kept free beside the keep-out, judged at global route by the detour count above.
+
+Whether a port-path register lies within 30 ps of the mean clock arrival, which sign-off's clocks check asks at every corner, was measured on F2's global-route database: 273 of 2,450 register and corner pairs were further off, from -16.1 ps (``u_ingress.beat_data``) to +77.5 ps (``u_keys.hold_data``). The late ones hang on ``clkbuf_leaf_60_core_clk_regs`` and its neighbours in the north-west corner, whose stage read 108.7 ps at the fast corner at global route; the tree's balancing counts buffer levels, not wire.
+
+Detailed route
+--------------
+
+Detailed routing of F3 ran at eight threads from the global-route database, with ``ROUTE_END_ITER=1`` so that it would end after a set number of passes. Pin access took 7 minutes. The first pass took 85 minutes (11 hours of processor time, 29.5 GB at its peak) and left 29,648 markers, on the same layers and of the same kinds as F1's 27,089::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    636      0    446      0     42      0     47      0
+   EOL                  0    974      0    293      0    317      0     33      0     10      0      5
+   Metal Spacing       41    513      0   1736      0   1514      0    414      0     76      0     23
+   Recheck             15   4302      0   2762      0    869      0    232      0     51      0      2
+   Short                0   1621     81   1338     58   1341     43    463     21     88      3     28
+   eolKeepOut           0   6000      0   1068      0   1877      0    214      0     36      0     15
+
+The pass moved in steps: 40% after 13 minutes, 50% after 25, 60% after 28, 70% after 40, 80% after 51, 90% after 56 and the last tenth in 29 minutes, so a few regions take most of the time. With 1,313 delay cells for hold in place of F1's 17,254 buffers, and no 10 um bin of cells above 86% after the tree (F1: 95% at global route), the pass was no faster and no cleaner, so cell crowding was not the cause that F1's record supposed. The detours of global routing (above) and the macros' pin walls are the likelier ones; the router wrote no marker file after its first pass, so the markers' places are still unread.
+
+``-droute_end_iter 1`` runs passes 0 and 1, not one pass, and the second pass was still running when this record was written.
+
+Final database and GDS
+----------------------
+
+Not reached while this record was written: fill, the final database and netlist, and the GDS follow the second pass of detailed routing.
+
+Sign-off
+--------
+
+The whole sign-off run and ``make signoff`` were not reached. The port-path clock check was measured by the project's own script on the global-route database above, and F3's own figures are: 1 of 2,450 register and corner pairs beyond 30 ps, ``u_ingress.open_loaded`` at +30.3 ps at the slow corner, so the useful-skew buffer overshoots the mean by as much as it had been early; the other port-path registers lie from -17.4 ps (``u_ingress.beat_data``) to +20.6 ps (``u_keys.hold_data``).

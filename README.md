@@ -14,23 +14,24 @@ The picture is the placed design of run F1 (cells grey, macros white, the sensor
 | clean latency, last beat in to first beat out | at most 9 cycles | 8 | bench, latency |
 | corrected line rate | 64/N cycles (16 at N = 4) | 16 | bench, dead_device |
 | trial engines N | 4 or 8, nearest 50,000 cells | 4 (59,576 cells against 61,214 at N = 8, flat trial synthesis; 64,232 in the flow) | first synthesis |
-| setup slack at SS, func, 1.0 GHz | 0 or more | -22.4 ps at global route (estimated parasitics, SS and FF loaded) | F1, global route |
-| hold slack, every mode | 0 or more | -11.8 ps at global route, func | F1, global route |
+| setup slack at SS, func, 1.0 GHz | 0 or more | -90.2 ps at global route (estimated parasitics, SS and FF loaded; +0.75 ps after repair, before the nets were routed again) | F3, global route |
+| hold slack, every mode | 0 or more | -99.4 ps at global route, func (+5.05 ps after repair, before the nets were routed again) | F3, global route |
 | static IR drop at 1.25 times the workload's power | at most 3% (2.4% at the workload's power) | VDD 2.55%, VSS 2.48% (floorplan estimate at a toggle rate of 0.2) | F1, floorplan |
 | SLVT share | at most 25% of cells | 0.5% | F1, global route, layout check |
+| hold cells | as few as the margins allow | 1,313 delay cells (F1: 17,254 buffers) | F3, global route |
 | utilization | 52% | 52.2% placed, 57.4% with the clock trees and hold buffers | F1 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, CI |
 | line and branch coverage | 90% | passed | sign-off coverage, CI |
 
-Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect. None of the layout figures comes from the sign-off command yet, because F1's detailed routing did not finish.
+Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect. None of the layout figures comes from the sign-off command yet, because no detailed routing has finished.
 
 ## State
 
 The RTL is frozen. A later change to it needs a reason from a timing or layout report, a review or a failing test.
 
-Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist; the flow through global routing with scan chains, clock trees and repair at both corners in every mode; the outline at 204 x 165 um; the scripts of the later stages and of the project's own checks.
+Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist; the flow through global routing with scan chains (stitched again in the clock trees' order), clock trees and repair at both corners in every mode (delay cells for hold); the outline at 204 x 165 um; the scripts of the later stages and of the project's own checks.
 
-Open: the design is not signed off, and the whole sign-off run has not been made. F1's detailed routing left 27,089 markers after its first pass and had not converged when it was stopped, so there is no final database or GDS yet (`runs/first_full_pass.rst`). `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
+Open: the design is not signed off, and the whole sign-off run has not been made. Detailed routing has not finished: F1's first pass left 27,089 markers and F3's 29,648, each pass taking 80 to 85 minutes at eight threads, so there is no final database or GDS yet (`runs/first_full_pass.rst`, `runs/second_full_pass.rst`). Global routing detours some 3,000 nets through the band under the sensor keep-out, which costs 90 ps of setup and 100 ps of hold after repair had met both. `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
 
 ## Use
 
@@ -40,7 +41,7 @@ The sign-off command `signoff` must be installed on the machine, with OpenROAD, 
 |---|---|
 | `make ci` | the test command: the bench, mutants, coverage and design checks, the flow through placement with its own layout check, and an early sign-off run on the placed database |
 | `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (not yet run to the end, since detailed routing has not converged) |
-| `make synth floorplan pdn place cts grt route final gds` | the flow stages, each saving a checkpoint under `build/flow/` |
+| `make synth floorplan pdn place cts grt route final gds` | the flow stages, each saving a checkpoint under `build/flow/`; `ROUTE_END_ITER=N` ends detailed routing after pass N, counted from 0 |
 | `make final FINAL_FROM=5_3_eco` | an ECO round on the routed database against its own extracted parasitics, with only the touched nets routed again, and the final views from it (written, not yet run) |
 | `make report` | timing of the placed design in each mode |
 | `make check` | the layout check on the placed database, and the grid's feed points against the sign-off configuration |
