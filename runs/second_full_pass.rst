@@ -37,7 +37,7 @@ Global routing at 0.45, 0.35 and 0.2 needed 14 extra rounds (F1: 3) and then fou
 
 The detours are in one place. Comparing each net's guides with the half-perimeter of its pins, 3,005 nets run over 50 um beyond it, and the worst 25 (250 to 400 um beyond) start in the band south of the keep-out, x 95 to 135 um and y 0 to 25 um, among them five gated clock nets of the store. The keep-out takes M1 to M5 and the bump square all layers, so traffic between the south-west and the south-east squeezes through the 17.5 um strip under the keep-out, which placement also fills. Global routing resolves that overflow by detours rather than by layer, and the detours then decide timing. This is the next run's first problem: fewer cells in the strip, or a channel kept free beside the keep-out, judged at global route by the detour count above.
 
-Whether a port-path register lies within 30 ps of the mean clock arrival, which sign-off's clocks check asks at every corner, was measured the same way on F2's global-route database: 273 of 2,450 register and corner pairs were further off, from -16.1 ps (``u_ingress.beat_data``) to +77.5 ps (``u_keys.hold_data``). The late ones hang on ``clkbuf_leaf_60_core_clk_regs`` and its neighbours in the north-west corner, whose stage read 108.7 ps at the fast corner at global route; the tree's balancing counts buffer levels, not wire.
+Whether a port-path register lies within 30 ps of the mean clock arrival, which sign-off's clocks check asks at every corner, was measured with a scratch OpenSTA session (described under Sign-off below) on F2's global-route database: 273 of 2,450 register and corner pairs were further off, from -16.1 ps (``u_ingress.beat_data``) to +77.5 ps (``u_keys.hold_data``). The late ones hang on ``clkbuf_leaf_60_core_clk_regs`` and its neighbours in the north-west corner, whose stage read 108.7 ps at the fast corner at global route; the tree's balancing counts buffer levels, not wire.
 
 Detailed route
 --------------
