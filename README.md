@@ -31,7 +31,7 @@ The RTL is frozen. A later change to it needs a reason from a timing or layout r
 
 Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist; the flow through global routing with scan chains (stitched again in the clock trees' order), clock trees and repair at both corners in every mode (delay cells for hold); the outline at 204 x 165 um; the scripts of the later stages and of the project's own checks.
 
-Open: the design is not signed off, and the whole sign-off run has not been made. Detailed routing has not finished: F1's first pass left 27,089 markers and F3's 29,648, each pass taking 80 to 85 minutes at eight threads, so there is no final database or GDS yet (`runs/first_full_pass.rst`, `runs/second_full_pass.rst`). Global routing detours some 3,000 nets through the band under the sensor keep-out, which costs 90 ps of setup and 100 ps of hold after repair had met both. `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
+Open: the design is not signed off, and the whole sign-off run has not been made. Detailed routing has not finished: F1's first pass left 27,089 markers and F3's 29,648, each pass taking 80 to 85 minutes at eight threads, so there is no final database or GDS yet (`runs/first_full_pass.rst`, `runs/second_full_pass.rst`). Global routing detours a few dozen nets, by up to 400 um, in the band under the sensor keep-out, which costs 90 ps of setup and 100 ps of hold after repair had met both. `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
 
 ## Use
 
