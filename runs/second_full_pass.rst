@@ -35,7 +35,7 @@ The same tree with the repair sessions at the M5 estimate: func hold repair took
 
 Global routing at 0.45, 0.35 and 0.2 needed 14 extra rounds (F1: 3) and then found no overflow, 31.6% of the resources used (M2 50.3%, M3 51.4%, M4 37.8%), 859,927 um. At reserves of 0.5, 0.4 and 0.25 it was still removing overflow after 53 rounds and was stopped. Repair at global-route parasitics then met setup (+0.75 ps) and hold (+5.05 ps, 19 delay cells). The incremental routing of the repaired nets that closes the stage brought it to -222 ps setup and -41.8 ps hold: one data net (``place8316`` to ``_105572_``) took 375 ps of wire at 53.7 fF, and a gated clock net of the store 90 ps. The stage now routes every net again after repair; that gave 884,695 um of wire after 23 extra rounds, and -90.2 ps setup (22 endpoints) and -99.4 ps hold (17 endpoints) at global-route parasitics.
 
-The detours are in one place. Comparing each net's global-route guides with the half-perimeter of its pins (a crude measure, since guides overlap and a net of many pins needs more than its half-perimeter), the 25 worst nets run 250 to 400 um beyond it and start in the band south of the keep-out, x 95 to 135 um and y 0 to 25 um, among them five gated clock nets of the store. Among nets of two or three pins, where the measure is fair, 54 have guides longer than twice their span plus 50 um, and 50 of them start in the 40 um tiles at x 80 to 160 um, y 0 to 40 um. The same measure on the tree database routed at three settings (0.45, 0.35, 0.2 as in the stage; M6 and M7 at no reserve; 0.3, 0.25, 0.15) gave 2,808, 2,794 and 2,721 nets over 50 um beyond their span, so the reserve does not decide it. The keep-out takes M1 to M5 and the bump square all layers, so traffic between the south-west and the south-east squeezes through the 17.5 um strip under the keep-out, which placement also fills. Global routing resolves that overflow by detours rather than by layer, and the detours then decide timing. This is the next run's first problem: fewer cells in the strip, or a channel kept free beside the keep-out, judged at global route by the count of detoured nets of two or three pins.
+The detours are in one place. Comparing each net's global-route guides with the half-perimeter of its pins (a crude measure, since guides overlap and a net of many pins needs more than its half-perimeter), the 25 worst nets run 250 to 400 um beyond it and start in the band south of the keep-out, x 95 to 135 um and y 0 to 25 um, among them five gated clock nets of the store. Among nets of two or three pins, where the measure is fair, 54 have guides longer than twice their span plus 50 um, and 50 of them start in the 40 um tiles at x 80 to 160 um, y 0 to 40 um. The same measure on the tree database routed at three settings (0.45, 0.35, 0.2 as in the stage; M6 and M7 at no reserve; 0.3, 0.25, 0.15) gave 2,808, 2,794 and 2,721 nets over 50 um beyond their span, so the reserve does not decide it. The keep-out takes M1 to M5 and the bump square all layers, so traffic between the south-west and the south-east squeezes through the 17.5 um strip under the keep-out, which placement also fills. Global routing resolves that overflow by detours rather than by layer, and the detours then decide timing. This is the next run's first problem. One remedy was tried in a scratch build (run F4, not committed): the strip between the keep-out and the south edge kept free of cells by a placement blockage, with its rows removed. It made things worse at every stage: placement read -49.7 ps in func (F3: +2.5 ps), the first repair after the tree -92.6 ps, and global routing needed 25 extra rounds for more demand (1,282,307 against 1,246,155) before its repair stopped on GRT-0228 (an edge usage of 65,535 in the incremental router). The strip carries logic that the south pins on both sides of the keep-out need. The next attempt should leave the cells and give the traffic a way over the keep-out instead, judged at global route by the count of detoured nets of two or three pins.
 
 Whether a port-path register lies within 30 ps of the mean clock arrival, which sign-off's clocks check asks at every corner, was measured with a scratch OpenSTA session (described under Sign-off below) on F2's global-route database: 273 of 2,450 register and corner pairs were further off, from -16.1 ps (``u_ingress.beat_data``) to +77.5 ps (``u_keys.hold_data``). The late ones hang on ``clkbuf_leaf_60_core_clk_regs`` and its neighbours in the north-west corner, whose stage read 108.7 ps at the fast corner at global route; the tree's balancing counts buffer levels, not wire.
 
