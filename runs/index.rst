@@ -133,14 +133,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      - 17,359 um2
      - :doc:`second_full_pass`
-   * - F3, detailed route
-     - first pass of detailed routing; second pass running
+   * - F3, detailed route, two passes (``ROUTE_END_ITER=1``), fill, final views, GDS
+     - GDS
      - not extracted
      -
      -
      - 0
-     - 29,648 router markers after the first pass
-     -
+     - 29,648 router markers after the first pass, 5,327 after the second
+     - 53.8% (layout check), 72,759 cells
      - :doc:`second_full_pass`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.

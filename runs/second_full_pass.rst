@@ -54,12 +54,30 @@ Detailed routing of F3 ran at eight threads from the global-route database, with
 
 The pass moved in steps: 40% after 13 minutes, 50% after 25, 60% after 28, 70% after 40, 80% after 51, 90% after 56 and the last tenth in 29 minutes, so a few regions take most of the time. With 1,313 delay cells for hold in place of F1's 17,254 buffers, and no 10 um bin of cells above 86% after the tree (F1: 95% at global route), the pass was no faster and no cleaner, so cell crowding was not the cause that F1's record supposed. The detours of global routing (above) and the macros' pin walls are the likelier ones; the router wrote no marker file after its first pass, so the markers' places are still unread.
 
-``-droute_end_iter 1`` runs passes 0 and 1, not one pass, and the second pass was still running when this record was written.
+``-droute_end_iter 1`` runs passes 0 and 1, not one pass. The second pass took 122 minutes and left 5,327 markers; the stage took 3 hours 28 minutes in all (26.8 hours of processor time, 32.4 GB at its peak). The router's session then ended with ``invalid command name "-droute_end_iter"`` after it had written ``5_2_route.odb`` and the marker file, so make counted the stage as failed; the cause is not understood, and the later stages used the database that it wrote. The markers after the second pass, by kind and layer (most frequent)::
+
+   Lef58EolKeepOut M2   900     Metal Spacing M3   740     Short M3        488
+   Recheck M2           463     Lef58EolKeepOut M4 456     Metal Spacing M4 314
+   Recheck M3           305     Lef58EolKeepOut M3 300     Short M4        234
+
+and by 20 um tile (lower-left corner, um)::
+
+   (140, 80) 637   (140, 0) 500   (140, 60) 399   (160, 80) 366   (120, 0) 253
+   (160, 60) 228   (120, 60) 207  (160, 0) 180    (160, 20) 179   (100, 20) 138
+
+So the markers left are in two places: the syndrome store's clock gates east of the keep-out (the 86% bin at x 150 to 160, y 80 to 90 lies in the first tile), and the band south of and beside the keep-out, where global routing detoured. Both are where the next run must make room.
 
 Final database and GDS
 ----------------------
 
-Not reached while this record was written: fill, the final database and netlist, and the GDS follow the second pass of detailed routing.
+Fill, the final database, DEF and netlist took 22 seconds, and the GDS was streamed from the DEF in 18 seconds (121 MB, the three fakeram cells empty as allowed). The routed picture (``runs/routed.png``) is of this database. On it and its netlist the project's own checks passed, for the first time on a routed design of full size::
+
+   layout check (routed): passed   utilization 53.8%, SLVT 271 of 72,759 cells (0.4%),
+                                   74,807 nets routed, 16 chains traced against scan_chains_tree.txt
+   PASS scan_shift chains 16 flops 14352
+   PASS reset_x outputs 8 known from 70.25 ns to 370.25 ns after a 50 ns reset
+
+The ECO round was not run, since its detailed routing would start from 5,327 markers.
 
 Sign-off
 --------

@@ -2,9 +2,9 @@
 
 Hagetmau-ECU is the MAC-guided error correction unit of a server processor's memory encryption controller, one per DDR5 subchannel. It checks every 64-byte line against its 56-bit MAC (a polynomial hash over GF(2^64) with stored key powers, xored with an AES pad), and when the MAC fails it runs one trial per data device on the parity syndrome. A single matching trial names the failed device, which is corrected; anything else is poisoned. Lines leave in arrival order. A register ring on its own 100 MHz clock reaches the status, an error log and the memory BIST. The block is one flat ASAP7 design at 1.0 GHz (SS, 0.63 V, 100 C) with eleven SRAM macros, on a fixed outline of 204 x 165 um.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the placed design of run F1 (cells grey, macros white, the sensor keep-out hatched, bump pads green).
+The picture is the routed final database of run F3 after two passes of detailed routing, with 5,327 router markers left (the sensor keep-out hatched, bump pads green). `runs/placed.png` is the placed design of run F1.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ The RTL is frozen. A later change to it needs a reason from a timing or layout r
 
 Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist; the flow through global routing with scan chains (stitched again in the clock trees' order), clock trees and repair at both corners in every mode (delay cells for hold); the outline at 204 x 165 um; the scripts of the later stages and of the project's own checks.
 
-Open: the design is not signed off, and the whole sign-off run has not been made. Detailed routing has not finished: F1's first pass left 27,089 markers and F3's 29,648, each pass taking 80 to 85 minutes at eight threads, so there is no final database or GDS yet (`runs/first_full_pass.rst`, `runs/second_full_pass.rst`). Global routing detours a few dozen nets, by up to 400 um, in the band under the sensor keep-out, which costs 90 ps of setup and 100 ps of hold after repair had met both. `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
+Open: the design is not signed off. Detailed routing does not converge in the time of a session: F3 was stopped by setting after two passes (85 and 122 minutes at eight threads) with 5,327 markers, around the syndrome store's clock gates and in the band beside and under the keep-out, and its final database and GDS are of that routing (`runs/second_full_pass.rst`). The layout check, the scan shift and the reset simulation pass on them. Global routing detours a few dozen nets, by up to 400 um, in the band under the sensor keep-out, which costs 90 ps of setup and 100 ps of hold after repair had met both. `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
 
 ## Use
 
