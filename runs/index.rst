@@ -142,6 +142,15 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 29,648 router markers after the first pass, 5,327 after the second
      - 53.8% (layout check), 72,759 cells
      - :doc:`second_full_pass`
+   * - F3, whole sign-off run (``signoff run --record``)
+     - sign-off: FAIL (routing, drc, lvs, slack, clocks, electrical), sdc open, 21 checks passed
+     - setup -68.7 (SS)
+     - 1.301 ns over 58 endpoints
+     - -76.6 (FF)
+     - 0
+     - routing 32 rule items, drc 413 markers in 72 windows, lvs 140 shorts
+     - cell area 11,868 um2, 735,150 um of wire, 45.05 mW
+     - :doc:`second_full_pass`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 

@@ -82,4 +82,28 @@ The ECO round was not run, since its detailed routing would start from 5,327 mar
 Sign-off
 --------
 
-The whole sign-off run and ``make signoff`` were not reached. The port-path clock limit was measured with a scratch OpenSTA session (the registers reached from the inputs and reaching the outputs, against ``::clock_arrival::latencies``; not a script of the project) on F3's global-route database: 1 of 2,450 register and corner pairs beyond 30 ps, ``u_ingress.open_loaded`` at +30.3 ps at the slow corner, so the useful-skew buffer overshoots the mean by as much as it had been early; the other port-path registers lie from -17.4 ps (``u_ingress.beat_data``) to +20.6 ps (``u_keys.hold_data``).
+The whole sign-off run, ``signoff run signoff/hagetmau_ecu.toml --record`` at 14 jobs (``build/signoff/full``), ran on F3's final database, GDS and synthesized netlist in 31 minutes, every check in all three modes and both clocks. Its verdict is SIGNOFF FAIL: 21 checks passed; routing, drc, lvs, slack, clocks and electrical failed; sdc is open on the rows of ``signoff/pending``; frozen, antenna, rebuilt, levels, faults and record were not applicable (record wrote its 18 figures to ``runs/signoff.csv``, the first record). Excerpts::
+
+   PASS  lock, size, placement, structure, design, grid, bench, coverage, crossings (9 of 9),
+         equiv, parasitics, corners, macros, power, rtl, gatesim (22 of 22), ir, mutants,
+         exceptions, constrained, goals
+   FAIL  slack        setup -68.7 ps at SS (func and bist, 58 endpoints, u_trial.finish_valid to
+                      u_trial.select_residual); hold -76.6 ps at FF (53 endpoints,
+                      u_mac.residual to u_store.gen_row[15].residual_row), -65.8 ps at SS
+   FAIL  electrical   slew up to 1.096 ns against 0.32 at 181 pins (SS), on u_store residual rows;
+                      4 QN pins over their capacitance (54.8 fF against 46.08)
+   FAIL  clocks       clock-pin slew at TT 213 ps against 60 (383 of 14,358 pins, the store's
+                      gated branches); the port-path registers passed (port skew 33.8 ps)
+   FAIL  routing      32 of 36 rule items, the router's markers (eol keep-out, spacing, cut
+                      spacing, 11 cut shorts)
+   FAIL  drc          10 of 13 rules, 413 markers on M4, M5 and V3 to V6 in the 72 windows that
+                      the deck read, at x 145 to 160 um, y 7 to 18 and 85 to 95 um
+   FAIL  lvs          140 shorts, VDD to VSS among them, from the unfinished routing
+   PASS  ir           VDD 1.07%, VSS 1.28% (at most 2.4%), at the sustained run's power
+   PASS  power        45.05 mW on the sustained run at SS (macros 18.3 mW, clock 4.1 mW,
+                      leakage 1.05 mW)
+   PASS  gatesim      every bench run, the BIST runs among them, on the synthesized and the final netlist
+
+Every failure but sdc has the same two causes. Routing stopped with 5,327 markers, and the shorts, spacing and cut markers that routing, drc and lvs count are those markers, in the same two places. The timing and slew failures are on the nets that global routing detoured through the band under the keep-out and around the store's clock gates (the worst hold path runs from ``u_mac.residual`` into the store's residual rows, whose gated clock nets were among the detoured ones), and no repair ran after routing. The ECO round is written for these, and was not run because its routing would start from the same markers. The failed items stand in ``signoff/pending`` with these figures.
+
+The port-path clock limit that the scratch session above measured is what the clocks check judges; on the final database it passed, so the useful-skew buffer's +30.3 ps at global route did not carry over.

@@ -14,16 +14,16 @@ The picture is the routed final database of run F3 after two passes of detailed 
 | clean latency, last beat in to first beat out | at most 9 cycles | 8 | bench, latency |
 | corrected line rate | 64/N cycles (16 at N = 4) | 16 | bench, dead_device |
 | trial engines N | 4 or 8, nearest 50,000 cells | 4 (59,576 cells against 61,214 at N = 8, flat trial synthesis; 64,232 in the flow) | first synthesis |
-| setup slack at SS, func, 1.0 GHz | 0 or more | -90.2 ps at global route (estimated parasitics, SS and FF loaded; +0.75 ps after repair, before the nets were routed again) | F3, global route |
-| hold slack, every mode | 0 or more | -99.4 ps at global route, func (+5.05 ps after repair, before the nets were routed again) | F3, global route |
-| static IR drop at 1.25 times the workload's power | at most 3% (2.4% at the workload's power) | VDD 2.55%, VSS 2.48% (floorplan estimate at a toggle rate of 0.2) | F1, floorplan |
+| setup slack at SS, func, 1.0 GHz | 0 or more | -68.7 ps (58 endpoints; +0.75 ps after repair at global route, before the nets were routed again) | F3, whole sign-off run |
+| hold slack, every mode | 0 or more | -76.6 ps at FF (53 endpoints, every mode) | F3, whole sign-off run |
+| static IR drop at 1.25 times the workload's power | at most 3% (2.4% at the workload's power) | VDD 1.07%, VSS 1.28% at the sustained run's power (45.05 mW, macros 18.3 mW) | F3, whole sign-off run |
 | SLVT share | at most 25% of cells | 0.5% | F1, global route, layout check |
 | hold cells | as few as the margins allow | 1,313 delay cells (F1: 17,254 buffers) | F3, global route |
 | utilization | 52% | 52.2% placed, 57.4% with the clock trees and hold buffers | F1 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, CI |
 | line and branch coverage | 90% | passed | sign-off coverage, CI |
 
-Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect. None of the layout figures comes from the sign-off command yet, because no detailed routing has finished.
+Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect. The slack, drop and power figures come from the whole sign-off run of F3, whose routing was stopped after two passes with 5,327 markers (`runs/second_full_pass.rst`).
 
 ## State
 
@@ -31,7 +31,7 @@ The RTL is frozen. A later change to it needs a reason from a timing or layout r
 
 Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist; the flow through global routing with scan chains (stitched again in the clock trees' order), clock trees and repair at both corners in every mode (delay cells for hold); the outline at 204 x 165 um; the scripts of the later stages and of the project's own checks.
 
-Open: the design is not signed off. Detailed routing does not converge in the time of a session: F3 was stopped by setting after two passes (85 and 122 minutes at eight threads) with 5,327 markers, around the syndrome store's clock gates and in the band beside and under the keep-out, and its final database and GDS are of that routing (`runs/second_full_pass.rst`). The layout check, the scan shift and the reset simulation pass on them. Global routing detours a few dozen nets, by up to 400 um, in the band under the sensor keep-out, which costs 90 ps of setup and 100 ps of hold after repair had met both. `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
+Open: the design is not signed off. The whole sign-off run of F3 ends in SIGNOFF FAIL: 21 checks pass, among them ir, power, gatesim (the BIST runs on the final netlist), crossings, equiv and rtl; routing, drc, lvs, slack, clocks and electrical fail, and sdc is open on the locked limits' rows. Detailed routing does not converge in the time of a session: F3 was stopped by setting after two passes (85 and 122 minutes at eight threads) with 5,327 markers, around the syndrome store's clock gates and in the band beside and under the keep-out, and its final database and GDS are of that routing (`runs/second_full_pass.rst`). The layout check, the scan shift and the reset simulation pass on them. Global routing detours a few dozen nets, by up to 400 um, in the band under the sensor keep-out, which costs 90 ps of setup and 100 ps of hold after repair had met both. `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
 
 ## Use
 
@@ -40,7 +40,7 @@ The sign-off command `signoff` must be installed on the machine, with OpenROAD, 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the bench, mutants, coverage and design checks, the flow through placement with its own layout check, and an early sign-off run on the placed database |
-| `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (not yet run to the end, since detailed routing has not converged) |
+| `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (its parts were run one by one on F3; as one target it has not run to the end) |
 | `make synth floorplan pdn place cts grt route final gds` | the flow stages, each saving a checkpoint under `build/flow/`; `ROUTE_END_ITER=N` ends detailed routing after pass N, counted from 0 |
 | `make final FINAL_FROM=5_3_eco` | an ECO round on the routed database against its own extracted parasitics, with only the touched nets routed again, and the final views from it (written, not yet run) |
 | `make report` | timing of the placed design in each mode |
