@@ -54,7 +54,7 @@ Detailed routing of F3 ran at eight threads from the global-route database, with
 
 The pass moved in steps: 40% after 13 minutes, 50% after 25, 60% after 28, 70% after 40, 80% after 51, 90% after 56 and the last tenth in 29 minutes, so a few regions take most of the time. With 1,313 delay cells for hold in place of F1's 17,254 buffers, and no 10 um bin of cells above 86% after the tree (F1: 95% at global route), the pass was no faster and no cleaner, so cell crowding was not the cause that F1's record supposed. The detours of global routing (above) and the macros' pin walls are the likelier ones; the router wrote no marker file after its first pass, so the markers' places are still unread.
 
-``-droute_end_iter 1`` runs passes 0 and 1, not one pass. The second pass took 122 minutes and left 5,327 markers; the stage took 3 hours 28 minutes in all (26.8 hours of processor time, 32.4 GB at its peak). The router's session then ended with ``invalid command name "-droute_end_iter"`` after it had written ``5_2_route.odb`` and the marker file, so make counted the stage as failed; the cause is not understood, and the later stages used the database that it wrote. The markers after the second pass, by kind and layer (most frequent)::
+``-droute_end_iter 1`` runs passes 0 and 1, not one pass. The second pass took 122 minutes and left 5,327 markers; the stage took 3 hours 28 minutes in all (26.8 hours of processor time, 32.4 GB at its peak). The router's session then ended with ``invalid command name "-droute_end_iter"`` three seconds after it had written ``5_2_route.odb`` (11:34:06 and 11:34:09), on line 19 of a 17-line script, so make counted the stage as failed and the later stages used the database that it wrote. The likeliest cause is an edit of ``flow/route.tcl`` during the run: OpenROAD read the script as it went, the file had been rewritten in place with two more comment lines (and then restored under a new inode), and after ``write_db`` the session read on into the tail of the longer file, whose first line was ``{*}$end_iter``. A stub of the same script, run whole, passes ``-droute_end_iter 1`` to ``detailed_route`` and ends cleanly. Scripts must not be edited while a stage runs. The markers after the second pass, by kind and layer (most frequent)::
 
    Lef58EolKeepOut M2   900     Metal Spacing M3   740     Short M3        488
    Recheck M2           463     Lef58EolKeepOut M4 456     Metal Spacing M4 314
