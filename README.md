@@ -17,9 +17,9 @@ The picture is the routed final database of run F3 after two passes of detailed 
 | setup slack at SS, func, 1.0 GHz | 0 or more | -68.7 ps (58 endpoints; +0.75 ps after repair at global route, before the nets were routed again) | F3, whole sign-off run |
 | hold slack, every mode | 0 or more | -76.6 ps at FF (53 endpoints, every mode) | F3, whole sign-off run |
 | static IR drop at 1.25 times the workload's power | at most 3% (2.4% at the workload's power) | VDD 1.07%, VSS 1.28% at the sustained run's power (45.05 mW, macros 18.3 mW) | F3, whole sign-off run |
-| SLVT share | at most 25% of cells | 0.5% | F1, global route, layout check |
+| SLVT share | at most 25% of cells | 0.4% (271 of 72,759 cells) | F3, final database, layout check |
 | hold cells | as few as the margins allow | 1,313 delay cells (F1: 17,254 buffers) | F3, global route |
-| utilization | 52% | 52.2% placed, 57.4% with the clock trees and hold buffers | F1 |
+| utilization | 52% | 52.2% placed (F1, repeated in F3), 53.8% in the final database with trees and hold cells | F3, layout check |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, CI |
 | line and branch coverage | 90% | passed | sign-off coverage, CI |
 
