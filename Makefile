@@ -26,8 +26,8 @@ PLACE_MODE ?= func
 
 # detailed routing runs at its own fixed thread count, so that it repeats;
 # ROUTE_END_ITER, if set, is the last pass that it runs, counted from 0
-# (1 gave two passes in run F3)
-ROUTE_THREADS ?= 8
+# (1 gave two passes in run F3). Run F3 peaked at 32.4 GB with eight threads.
+ROUTE_THREADS ?= 10
 ROUTE_END_ITER ?=
 
 # the database that fill and the final views start from: the routed one, or
@@ -108,7 +108,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place $(BUILD)/3_pdn.odb
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/scan_stitch.tcl flow/scan_tree.tcl flow/hold.tcl flow/cts.tcl flow/repair.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/scan_stitch.tcl flow/scan_tree.tcl flow/icg_clone.tcl flow/hold.tcl flow/cts.tcl flow/repair.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
 $(BUILD)/5_cts.odb: $(STAMPS)/cts $(BUILD)/4_place.odb
 	$(call run,5_cts,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/cts.tcl)
 	@previous=$(BUILD)/5_cts_tree.odb; \

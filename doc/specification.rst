@@ -593,7 +593,7 @@ Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 followpins
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 
-``core_clk`` enters on the south edge and drives one tree for the core domain, with an ICG cell for each of the two fields of every syndrome-store row, 128 in all. Every other core register is clocked in every cycle and holds its value through its enable. The macros' clock pins hang on the same tree. ``ring_clk`` enters on the east edge and drives a small tree for the ring node. The two clocks are asynchronous, and every crossing between them is a synchronized level.
+``core_clk`` enters on the south edge and drives one tree for the core domain, with an ICG cell for each of the two fields of every syndrome-store row, 128 in the RTL, which the flow splits by place (`Clock trees`_). Every other core register is clocked in every cycle and holds its value through its enable. The macros' clock pins hang on the same tree. ``ring_clk`` enters on the east edge and drives a small tree for the ring node. The two clocks are asynchronous, and every crossing between them is a synchronized level.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +655,7 @@ Both trees are built by the flow's clock stage from the following plan.
    * - sinks
      - clusters of at most 24 sinks within 40 um, with the levels balanced
    * - gated branches
-     - the 128 syndrome-store ICG cells are sinks of the root tree, and each gated field gets a subtree of its own behind its ICG; after the build, buffers ahead of each ICG's clock pin bring its registers to within 10 ps of the free registers' mean arrival at the slow corner
+     - before the tree is built, each of the 128 syndrome-store ICG cells is split by place (``flow/icg_clone.tcl``): its flip-flops are grouped by k-means into groups of at most 16 (a group of fewer than 4 joins the nearest), and each group gets an ICGx3 of its own, with the same clock, enable and test inputs, at a flip-flop near the group's centre; 576 gates in run F5. The gates' clock pins are sinks of the tree, and their outputs get no tree. After the build, a buffer ahead of a tree buffer whose gates are all early, or ahead of one gate's clock pin, brings the gated registers to within 10 ps of the free registers' mean arrival at the slow corner. The split is needed because placement puts a row's flip-flops by bit, across the whole store (49 x 52 um for one gate in run F3): a subtree behind each of the 128 gates came to about 1,150 buffers over the store, and the gates and their roots gathered in two 10 um bins at 75% and 86% of their area, where detailed routing left most of its markers
    * - macro clock pins
      - taken off the net while the tree is built, then each macro gets a buffer of its own, of the leaf buffers' size, driven from the net that feeds the nearest free register leaf, and balanced like a gated branch
    * - skew
@@ -663,7 +663,7 @@ Both trees are built by the flow's clock stage from the following plan.
    * - useful skew
      - one buffer ahead of the clock pin of ``u_ingress.open_loaded``, the register of the loaded-key lookup that ``pad_key_id`` selects, which the tree otherwise clocks about 22 ps before the mean and whose port path then fails; its paths onward have over 150 ps of slack
    * - placement
-     - a site of room on each side of every clock gate and tree buffer when the tree is legalized, since the syndrome store's gates and the roots of their subtrees crowd one spot east of the keep-out
+     - a site of room on each side of every clock gate and tree buffer when the tree is legalized
    * - insertion
      - about 300 ps at the slow corner for ``core_clk``
    * - slew

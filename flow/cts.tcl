@@ -30,6 +30,13 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
+# The syndrome store's clock gates are split by location (flow/icg_clone.tcl),
+# each clone driving at most 16 flip-flops, and their clock nets get no tree.
+source flow/icg_clone.tcl
+clone_clock_gates 16 ICGx3_ASAP7_75t_$primary_vt
+detailed_placement
+set_cts_config -skip_nets {*gated_clk*}
+
 set tree_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12f_ASAP7_75t_$primary_vt]
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_$primary_vt \
@@ -127,11 +134,11 @@ dict for {macro entries} $macro_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
-# The builder gives the 128 syndrome-store clock gates a tree of their own,
-# which it balances against the register tree only coarsely, and the macro
-# buffers above come out a little apart from the leaves. Buffers ahead of each
-# gate's clock pin, and of each macro buffer, bring their registers to the
-# free registers' mean arrival at the slow corner, one buffer a round.
+# The builder takes the clock gates' clock pins as sinks of a tree of their
+# own, which it balances against the register tree only coarsely, and the
+# macro buffers above come out a little apart from the leaves. Buffers ahead
+# of the gates, and of each macro buffer, bring their registers to the free
+# registers' mean arrival at the slow corner, one buffer a round.
 proc driving_gate {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -195,10 +202,60 @@ for {set round 0} {$round < 12} {incr round} {
   set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
   set added 0
   set worst 0.0
+  set deficits {}
   dict for {gate latencies} $gated {
     set deficit [expr {$target - [tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     set worst [expr {max($worst, $deficit)}]
-    if {$deficit < $step} {
+    dict set deficits $gate $deficit
+  }
+  # Gates that share a tree buffer and are all early by a step or more get
+  # one buffer ahead of that tree buffer, not one each: with the gates split
+  # by flow/icg_clone.tcl, one buffer a gate came to 569 buffers.
+  set done {}
+  dict for {gate deficit} $deficits {
+    set inst [$block findInst $gate]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {$driver eq "" || [dict exists $done $gate] || [llength $loads] < 2
+        || ![regexp {^(clkbuf|gate_delay_buffer)} [$driver getName]]} {
+      continue
+    }
+    set least ""
+    foreach load $loads {
+      if {![dict exists $deficits $load]} {
+        set least ""
+        break
+      }
+      set d [dict get $deficits $load]
+      if {$least eq "" || $d < $least} {
+        set least $d
+      }
+    }
+    if {$least eq "" || $least < $step} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list "[$driver getName]/A"] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name gate_delay_buffer -net_name gate_delay_clock
+    foreach load $loads {
+      dict set done $load 1
+    }
+    incr added
+  }
+  dict for {gate deficit} $deficits {
+    if {$deficit < $step || [dict exists $done $gate]} {
       continue
     }
     set inst [$block findInst $gate]
@@ -238,9 +295,9 @@ foreach name {u_ingress.open_loaded$_DFFE_PP_} {
 
 source flow/scan_tree.tcl
 
-# The 128 syndrome-store clock gates sit together where their enables are
-# decoded, with the root buffers of their subtrees beside them: one 10 um bin
-# east of the keep-out held 44 gates and 115 buffers at 88% of its area. A site
+# Before the gates were split, the 128 syndrome-store clock gates sat
+# together with the root buffers of their subtrees: one 10 um bin east of the
+# keep-out held 44 gates and 115 buffers at 88% of its area (run F1). A site
 # of room on each side of every clock gate and tree buffer gives their pins
 # access from M2.
 set padded 0

@@ -20,22 +20,32 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 
 # Repair against global-route parasitics in the placement mode. The other
 # modes share its paths but for the scan and bist ports, which the tree
-# stage repaired with margin.
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -repair_tns 100
+# stage repaired with margin. The nets that a repair adds or changes are
+# routed incrementally around the others, which may detour them: in run F3
+# one repaired data net got 375 ps of wire. Routing every net again from
+# scratch instead, as F3 did, added 25 mm of wire and turned met timing into
+# -90.2 ps setup and -99.4 ps hold. So repair runs again on what the
+# incremental routing made of it, up to three rounds.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "global route repair round %d: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    $round $setup $hold]
+  if {$round > 0 && $setup >= 0 && $hold >= 0} {
+    break
+  }
+  global_route -start_incremental
+  if {$round == 0} {
+    repair_design
+  }
+  if {$setup < 0} {
+    repair_timing -setup -repair_tns 100
+  }
+  repair_hold 5 40
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_$round.rpt
 }
-repair_hold 5 40
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-
-# The incremental pass routes the repaired nets around the routes already
-# there. In run F3 it gave one data net 375 ps of wire (53.7 fF, -222 ps of
-# setup) and a gated clock net 90 ps, after repair had met setup and hold.
-# Every net is therefore routed again from scratch.
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_final.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
