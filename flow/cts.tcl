@@ -32,10 +32,25 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
 # The syndrome store's clock gates are split by location (flow/icg_clone.tcl),
 # each clone driving at most 16 flip-flops, and their clock nets get no tree.
+# On run F5's global-route database the gates' output slew at the slow corner
+# was at most 147.1 ps as ICGx3, 93.7 as ICGx5, 69.6 as ICGx6p67DC and 59.3 as
+# ICGx8DC, which is as large as ICGx6p67DC; sign-off holds clock pins to
+# 60 ps at the typical corner.
 source flow/icg_clone.tcl
-clone_clock_gates 16 ICGx3_ASAP7_75t_$primary_vt
+clone_clock_gates 16 ICGx8DC_ASAP7_75t_$primary_vt 4.0
 detailed_placement
 set_cts_config -skip_nets {*gated_clk*}
+
+# The builder moves each clock gate to the centre of its output net, which
+# gathered the split gates again: 47 ICGx8DC in one 10 um bin at 89% of its
+# area (run F5's first tree). Their places from the split are put back after
+# the build, before the gate balance measures the tree.
+set gate_places {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set gate_places $inst [$inst getLocation]
+  }
+}
 
 set tree_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12f_ASAP7_75t_$primary_vt]
 clock_tree_synthesis \
@@ -45,6 +60,15 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
   -balance_levels
+
+set restored 0
+dict for {inst place} $gate_places {
+  if {[$inst getLocation] ne $place} {
+    $inst setLocation {*}$place
+    incr restored
+  }
+}
+puts "clock gates put back where the split placed them: $restored of [dict size $gate_places]"
 
 # register leaves: tree buffers whose loads are flip-flop clock pins only,
 # reached from the clock port through buffers alone

@@ -109,10 +109,11 @@ proc sink_groups {points count min_size} {
 }
 
 # Splits every ICG whose output drives more than max_sinks flip-flop clock
-# pins, and gives every gate the master clone_master. The gated nets keep
+# pins, and gives every gate the master clone_master, at most one gate a
+# square of spacing um where its group allows. The gated nets keep
 # their names, with _cloneN after them, so that the tree builder can be told
 # to leave them alone by name.
-proc clone_clock_gates {max_sinks clone_master} {
+proc clone_clock_gates {max_sinks clone_master spacing} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $clone_master]
   if {$master eq "NULL"} {
@@ -184,9 +185,11 @@ proc clone_clock_gates {max_sinks clone_master} {
         incr clones
       }
       # The gate sits at the flip-flop of its group nearest the group's centre
-      # that no other gate has taken within a 2 um square. The rows of the
-      # store are spread alike, so their groups' centres fall together: placed
-      # at the centres, 48 gates shared one 10 um bin.
+      # whose square of the given spacing holds no other gate yet. The rows of
+      # the store are spread alike, so their groups' centres fall together:
+      # placed at the centres, 48 gates shared one 10 um bin; with squares of
+      # 2 um, 21 ICGx8DC did, at 73% of its area before the tree; with 4 um,
+      # at most 14, and no bin above 68%.
       lassign $centre cx cy
       set ranked {}
       foreach m $members {
@@ -196,7 +199,7 @@ proc clone_clock_gates {max_sinks clone_master} {
       set place [lrange [lindex [lsort -integer -index 0 $ranked] 0] 1 2]
       foreach candidate [lsort -integer -index 0 $ranked] {
         lassign $candidate distance px py
-        set key "[expr {$px / [um 2.0]}],[expr {$py / [um 2.0]}]"
+        set key "[expr {$px / [um $spacing]}],[expr {$py / [um $spacing]}]"
         if {![dict exists $taken $key]} {
           dict set taken $key 1
           set place [list $px $py]
