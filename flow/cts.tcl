@@ -31,13 +31,14 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
 # The syndrome store's clock gates are split by location (flow/icg_clone.tcl),
-# each clone driving at most 16 flip-flops, and their clock nets get no tree.
-# On run F5's global-route database the gates' output slew at the slow corner
-# was at most 147.1 ps as ICGx3, 93.7 as ICGx5, 69.6 as ICGx6p67DC and 59.3 as
-# ICGx8DC, which is as large as ICGx6p67DC; sign-off holds clock pins to
-# 60 ps at the typical corner.
+# each clone driving at most 8 flip-flops within 45 um (x plus y), and their
+# clock nets get no tree. Sign-off holds clock pins to 60 ps at the typical
+# corner, and the wire of a group takes most of the slew: at global route,
+# read with the typical Liberty, 16 flip-flops a gate (ICGx8DC, run F5) left
+# 275 clock pins above 60 ps, up to 104.9 ps, 10 a gate (ICGx5) 51 up to
+# 72.0 ps, and 8 a gate (ICGx5) 8 up to 65.8 ps, all on groups over 60 um.
 source flow/icg_clone.tcl
-clone_clock_gates 16 ICGx8DC_ASAP7_75t_$primary_vt 4.0
+clone_clock_gates 8 45.0 ICGx5_ASAP7_75t_$primary_vt 4.0
 detailed_placement
 set_cts_config -skip_nets {*gated_clk*}
 

@@ -108,12 +108,26 @@ proc sink_groups {points count min_size} {
   return $result
 }
 
+# x plus y extent of a group of sink places, in um
+proc group_span {points members} {
+  set xs {}
+  set ys {}
+  foreach m $members {
+    lappend xs [lindex $points $m 0]
+    lappend ys [lindex $points $m 1]
+  }
+  ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Splits every ICG whose output drives more than max_sinks flip-flop clock
-# pins, and gives every gate the master clone_master, at most one gate a
-# square of spacing um where its group allows. The gated nets keep
+# pins into groups of at most max_sinks, and into more groups while one of
+# them spans more than max_span um in x plus y; gives every gate the master
+# clone_master, at most one gate a square of spacing um where its group
+# allows. The gated nets keep
 # their names, with _cloneN after them, so that the tree builder can be told
 # to leave them alone by name.
-proc clone_clock_gates {max_sinks clone_master spacing} {
+proc clone_clock_gates {max_sinks max_span clone_master spacing} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $clone_master]
   if {$master eq "NULL"} {
@@ -154,18 +168,18 @@ proc clone_clock_gates {max_sinks clone_master spacing} {
     foreach pin {CLK ENA SE} {
       dict set inputs $pin [[$gate findITerm $pin] getNet]
     }
-    set g 0
-    foreach group [sink_groups $points $count [expr {$max_sinks / 4}]] {
-      lassign $group centre members
-      set xs {}
-      set ys {}
-      foreach m $members {
-        lappend xs [lindex $points $m 0]
-        lappend ys [lindex $points $m 1]
+    while 1 {
+      set groups [sink_groups $points $count [expr {($max_sinks + 3) / 4}]]
+      set widest [tcl::mathfunc::max {*}[lmap group $groups {group_span $points [lindex $group 1]}]]
+      if {$widest <= $max_span || $count >= [llength $sinks]} {
+        break
       }
-      set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-      set largest_span [expr {max($largest_span, $span)}]
+      incr count
+    }
+    set largest_span [expr {max($largest_span, $widest)}]
+    set g 0
+    foreach group $groups {
+      lassign $group centre members
       if {$g == 0} {
         set inst $gate
         set net $out
@@ -211,6 +225,6 @@ proc clone_clock_gates {max_sinks clone_master spacing} {
       incr g
     }
   }
-  puts [format "clock gates: %d split into %d, at most %d sinks each, largest group %.1f um across (x + y)" \
-    [llength $gates] [expr {[llength $gates] + $clones}] $max_sinks $largest_span]
+  puts [format "clock gates: %d split into %d, at most %d sinks and %.0f um each, largest group %.1f um across (x + y)" \
+    [llength $gates] [expr {[llength $gates] + $clones}] $max_sinks $max_span $largest_span]
 }
