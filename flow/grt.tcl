@@ -37,7 +37,19 @@ for {set round 0} {$round < 3} {incr round} {
   }
   global_route -start_incremental
   if {$round == 0} {
-    repair_design
+    # Case analysis holds scan_en and test_mode in this mode, so the nets
+    # that they drive, the clock gates' test enables among them, would get
+    # no electrical repair here: they switch for it. In run F5 one buffer
+    # drove the SE pins of 44 gates at 0.51 ns of slew at sign-off, and at
+    # global route in run F6 136 of 1,112 SE pins were above 320 ps in shift.
+    set held [expr {$::env(PLACE_MODE) ne "shift"}]
+    if {$held} {
+      unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    if {$held} {
+      set_case_analysis 0 [get_ports {scan_en test_mode}]
+    }
   }
   if {$setup < 0} {
     repair_timing -setup -repair_tns 100
