@@ -655,7 +655,7 @@ Both trees are built by the flow's clock stage from the following plan.
    * - sinks
      - clusters of at most 24 sinks within 40 um, with the levels balanced
    * - gated branches
-     - before the tree is built, each of the 128 syndrome-store ICG cells is split by place (``flow/icg_clone.tcl``): its flip-flops are grouped by k-means into groups of at most 16 (a group of fewer than 4 joins the nearest), and each group gets an ICGx8DC of its own (as ICGx3 the gates' output slew reached 147 ps at the slow corner), with the same clock, enable and test inputs, at the flip-flop nearest the group's centre whose 4 um square holds no other gate yet, since the groups of different rows have nearly the same centres; 576 gates in run F5. The gates' clock pins are sinks of the tree, and their outputs get no tree. The tree builder moves every clock gate to the centre of its output net, which gathered the split gates again (47 in one 10 um bin at 89% of its area), so the flow puts them back where the split placed them once the tree is built. After the build, a buffer ahead of a tree buffer whose gates are all early, or ahead of one gate's clock pin, brings the gated registers to within 10 ps of the free registers' mean arrival at the slow corner. The split is needed because placement puts a row's flip-flops by bit, across the whole store (49 x 52 um for one gate in run F3): a subtree behind each of the 128 gates came to about 1,150 buffers over the store, and the gates and their roots gathered in two 10 um bins at 75% and 86% of their area, where detailed routing left most of its markers
+     - before the tree is built, each of the 128 syndrome-store ICG cells is split by place (``flow/icg_clone.tcl``): its flip-flops are grouped by k-means into groups of at most 8 (a group of fewer than 2 joins the nearest), with more groups while one spans more than 45 um in x plus y, and each group gets an ICGx5 of its own, with the same clock, enable and test inputs, at the flip-flop nearest the group's centre whose 4 um square holds no other gate yet, since the groups of different rows have nearly the same centres; 1,112 gates in run F6. The group size is set by the clock-pin slew that sign-off limits to 60 ps at the typical corner: the gate's output is well inside it, and the group's wire decides it (groups of 16 as ICGx8DC in run F5 left 275 clock pins above 60 ps at global route, groups of 8 within 45 um none). The gates' clock pins are sinks of the tree, and their outputs get no tree. The tree builder moves every clock gate to the centre of its output net, which gathered the split gates again (47 in one 10 um bin at 89% of its area), so the flow puts them back where the split placed them once the tree is built. After the build, a buffer ahead of a tree buffer whose gates are all early, or ahead of one gate's clock pin, brings the gated registers to within 10 ps of the free registers' mean arrival at the slow corner. The split is needed because placement puts a row's flip-flops by bit, across the whole store (49 x 52 um for one gate in run F3): a subtree behind each of the 128 gates came to about 1,150 buffers over the store, and the gates and their roots gathered in two 10 um bins at 75% and 86% of their area, where detailed routing left most of its markers
    * - macro clock pins
      - taken off the net while the tree is built, then each macro gets a buffer of its own, of the leaf buffers' size, driven from the net that feeds the nearest free register leaf, and balanced like a gated branch
    * - skew

@@ -151,6 +151,60 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - routing 32 rule items, drc 413 markers in 72 windows, lvs 140 shorts
      - cell area 11,868 um2, 735,150 um of wire, 45.05 mW
      - :doc:`second_full_pass`
+   * - F5, clock gates split by place (576 ICGx8DC), clock tree and repair in every mode
+     - clock tree
+     - func -14.6
+     - func -14.6
+     - +5.0
+     - not run
+     - not run
+     - 17,477 um2, densest 10 um bin 69% (F3: 86%)
+     - :doc:`third_full_pass`
+   * - F5, global route with up to three repair rounds, no full re-route
+     - global route
+     - func +1.9
+     - 0
+     - +5.3
+     - 0 (one extra round)
+     - not run
+     - 17,490 um2, 841,304 um, no detoured net
+     - :doc:`third_full_pass`
+   * - F5, detailed route, four passes (``ROUTE_END_ITER=3``, ten threads), fill, final views, GDS
+     - GDS
+     - not extracted
+     -
+     -
+     - 0
+     - 24,281 markers after the first pass, 3,822, 2,435, then 174 after the fourth; 85 minutes in all
+     - 54.2% (layout check), 72,499 cells
+     - :doc:`third_full_pass`
+   * - F5, whole sign-off run (``make signoff``)
+     - sign-off: FAIL (electrical, record), open on routing, drc, lvs, slack, clocks and sdc, 21 checks passed
+     - setup -36.7 (SS)
+     - 0.430 ns over 29 endpoints
+     - -1.7 (FF)
+     - 0
+     - routing 14 rule items, drc 5 markers in 3 rules, lvs 7 shorts
+     - cell area 11,999 um2, 704,430 um of wire, 47.61 mW
+     - :doc:`third_full_pass`
+   * - F6, clock gates in groups of 8 within 45 um (1,112 ICGx5), clock tree, repair, global route
+     - global route; detailed routing killed at 60% of its first pass
+     - func +0.1
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 17,491 um2, 838,187 um, no clock pin above 60 ps at TT
+     - :doc:`third_full_pass`
+   * - F10 (scratch), F6's tree, electrical repair at global route with the test enables switching
+     - global route
+     - func +0.3
+     - 0
+     - +5.2
+     - 0
+     - not run
+     - no SE pin above 320 ps in shift
+     - :doc:`third_full_pass`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 

@@ -4,7 +4,7 @@ Hagetmau-ECU is the MAC-guided error correction unit of a server processor's mem
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed final database of run F3 after two passes of detailed routing, with 5,327 router markers left (the sensor keep-out hatched, bump pads green). `runs/placed.png` is the placed design of run F1.
+The picture is the routed final database of run F5 after four passes of detailed routing, with 174 router markers left (the sensor keep-out hatched, bump pads green). `runs/placed.png` is the placed design of run F1.
 
 ## Targets and results
 
@@ -14,16 +14,16 @@ The picture is the routed final database of run F3 after two passes of detailed 
 | clean latency, last beat in to first beat out | at most 9 cycles | 8 | bench, latency |
 | corrected line rate | 64/N cycles (16 at N = 4) | 16 | bench, dead_device |
 | trial engines N | 4 or 8, nearest 50,000 cells | 4 (59,576 cells against 61,214 at N = 8, flat trial synthesis; 64,232 in the flow) | first synthesis |
-| setup slack at SS, func, 1.0 GHz | 0 or more | -68.7 ps (58 endpoints; +0.75 ps after repair at global route, before the nets were routed again) | F3, whole sign-off run |
-| hold slack, every mode | 0 or more | -76.6 ps at FF (53 endpoints, every mode) | F3, whole sign-off run |
-| static IR drop at 1.25 times the workload's power | at most 3% (2.4% at the workload's power) | VDD 1.07%, VSS 1.28% at the sustained run's power (45.05 mW, macros 18.3 mW) | F3, whole sign-off run |
-| SLVT share | at most 25% of cells | 0.4% (271 of 72,759 cells) | F3, final database, layout check |
-| hold cells | as few as the margins allow | 1,313 delay cells (F1: 17,254 buffers) | F3, global route |
-| utilization | 52% | 52.2% placed (F1, repeated in F3), 53.8% in the final database with trees and hold cells | F3, layout check |
+| setup slack at SS, func, 1.0 GHz | 0 or more | -36.7 ps (29 endpoints; +1.9 ps after repair at global route, no repair after routing) | F5, whole sign-off run |
+| hold slack, every mode | 0 or more | -1.7 ps at FF (2 to 4 endpoints, every mode; +5.3 ps at global route) | F5, whole sign-off run |
+| static IR drop at 1.25 times the workload's power | at most 3% (2.4% at the workload's power) | VDD 1.09%, VSS 1.29% at the sustained run's power (47.61 mW, macros 18.3 mW) | F5, whole sign-off run |
+| SLVT share | at most 25% of cells | 0.3% (248 of 72,499 cells) | F5, final database, layout check |
+| hold cells | as few as the margins allow | 1,341 delay cells (F1: 17,254 buffers) | F5, final netlist |
+| utilization | 52% | 52.2% placed (F1, repeated in F3 and F5), 54.2% in the final database with trees, split clock gates and hold cells | F5, layout check |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, CI |
 | line and branch coverage | 90% | passed | sign-off coverage, CI |
 
-Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect. The slack, drop and power figures come from the whole sign-off run of F3, whose routing was stopped after two passes with 5,327 markers (`runs/second_full_pass.rst`).
+Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect. The slack, drop and power figures come from the whole sign-off run of F5, whose routing was ended by setting after four passes with 174 markers (`runs/third_full_pass.rst`).
 
 ## State
 
@@ -31,7 +31,7 @@ The RTL is frozen. A later change to it needs a reason from a timing or layout r
 
 Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist; the flow through global routing with scan chains (stitched again in the clock trees' order), clock trees and repair at both corners in every mode (delay cells for hold); the outline at 204 x 165 um; the scripts of the later stages and of the project's own checks.
 
-Open: the design is not signed off. The whole sign-off run of F3 ends in SIGNOFF FAIL: 21 checks pass, among them ir, power, gatesim (the BIST runs on the final netlist), crossings, equiv and rtl; routing, drc, lvs, slack, clocks and electrical fail, and sdc is open on the locked limits' rows. Detailed routing does not converge in the time of a session: F3 was stopped by setting after two passes (85 and 122 minutes at eight threads) with 5,327 markers, around the syndrome store's clock gates and in the band beside and under the keep-out, and its final database and GDS are of that routing (`runs/second_full_pass.rst`). The layout check, the scan shift and the reset simulation pass on them. Global routing detours a few dozen nets, by up to 400 um, in the band under the sensor keep-out, which costs 90 ps of setup and 100 ps of hold after repair had met both. `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
+Open: the design is not signed off. The whole sign-off run of F5 ends in SIGNOFF FAIL: 21 checks pass, among them ir, power, gatesim (the BIST runs on the final netlist), crossings, equiv and rtl; electrical fails on the test-enable nets of the split clock gates (0.51 ns of slew against 0.32); record fails because F5's figures moved from F3's record; routing, drc, lvs, slack, clocks and sdc are open on the rows of `signoff/pending`. F5's detailed routing was ended by setting after four passes (85 minutes at ten threads) with 174 markers, which give the 5 drc markers and 7 lvs shorts; its setup (-36.7 ps) and hold (-1.7 ps) misses come from routing a design that met both at global route, with no repair after routing (the ECO round is unrun). The layout check, the scan shift and the reset simulation pass on F5's final database and netlist (`runs/third_full_pass.rst`). The flow now splits the clock gates into groups of 8 within 45 um and repairs the test-enable nets at global route; both were run through global routing only (runs F6 and F10: no clock pin above 60 ps at the typical corner, no SE pin above 320 ps), not through routing and sign-off. `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
 
 ## Use
 
@@ -40,7 +40,7 @@ The sign-off command `signoff` must be installed on the machine, with OpenROAD, 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the bench, mutants, coverage and design checks, the flow through placement with its own layout check, and an early sign-off run on the placed database |
-| `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (its parts were run one by one on F3; as one target it has not run to the end) |
+| `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (run F5 ran it as one target from its global-route database on, with `ROUTE_END_ITER=3`; from a clean checkout it has not run to the end, since detailed routing to convergence takes longer than a session) |
 | `make synth floorplan pdn place cts grt route final gds` | the flow stages, each saving a checkpoint under `build/flow/`; `ROUTE_END_ITER=N` ends detailed routing after pass N, counted from 0 |
 | `make final FINAL_FROM=5_3_eco` | an ECO round on the routed database against its own extracted parasitics, with only the touched nets routed again, and the final views from it (written, not yet run) |
 | `make report` | timing of the placed design in each mode |
