@@ -115,7 +115,7 @@ Sign-off
                      735,150 um
    OPEN  sdc         the locked limits' rows, as before
 
-Every routing item, the drc markers and the lvs shorts come from the 174 markers that the fourth pass left; the router was ended by setting, not stuck. The setup and hold misses are what routing added to a design that met both at global route, and no repair ran after routing. The slew failure is on the test-enable nets of the split gates: the repair at global route runs in func, where case analysis holds ``scan_en`` and ``test_mode``, so those nets went unrepaired, and one buffer drives the SE pins of up to 44 gates. The clock-pin slew is on the store's gated nets, each of 16 flip-flops over 40 to 70 um. The power rose by 2.6 mW with the 576 ICGx8DC, whose clock pins toggle every cycle. The failures stand in ``signoff/pending`` with these figures.
+Every routing item, the drc markers and the lvs shorts come from the 174 markers that the fourth pass left; the router was ended by setting, not stuck. The setup and hold misses are what routing added to a design that met both at global route, and no repair ran after routing. The slew failure is on the test-enable nets of the split gates: the repair at global route runs in func, where case analysis holds ``scan_en`` and ``test_mode``, so those nets went unrepaired, and one buffer drives the SE pins of up to 44 gates. The clock-pin slew is on the store's gated nets, each of 16 flip-flops over 40 to 70 um. The power rose by 2.6 mW with the 576 ICGx8DC, whose clock pins toggle every cycle. The failures stand in ``signoff/pending`` with these figures. The record was then renewed from F5 with ``signoff run --only slack,power,routing --record`` (``build/signoff/record``, 25 minutes), which wrote F5's setup and hold slack, power and wire length to ``runs/signoff.csv`` and read the same slack and routing items as the whole run.
 
 The project's own checks ran after the sign-off command in ``make signoff``. The reset simulation passed (``PASS reset_x outputs 8 known from 70.25 ns to 370.25 ns after a 50 ns reset``); the layout check and the scan shift simulation failed there because they read the chain list that the stray ``make`` above had rewritten. F5's chain list was then made again by running the clock stage of F5's commit on F1's placement in a scratch folder, and both checks were run again on F5's final database and netlist with it::
 

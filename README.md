@@ -31,7 +31,7 @@ The RTL is frozen. A later change to it needs a reason from a timing or layout r
 
 Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist; the flow through global routing with scan chains (stitched again in the clock trees' order), clock trees and repair at both corners in every mode (delay cells for hold); the outline at 204 x 165 um; the scripts of the later stages and of the project's own checks.
 
-Open: the design is not signed off. The whole sign-off run of F5 ends in SIGNOFF FAIL: 21 checks pass, among them ir, power, gatesim (the BIST runs on the final netlist), crossings, equiv and rtl; electrical fails on the test-enable nets of the split clock gates (0.51 ns of slew against 0.32); record fails because F5's figures moved from F3's record; routing, drc, lvs, slack, clocks and sdc are open on the rows of `signoff/pending`. F5's detailed routing was ended by setting after four passes (85 minutes at ten threads) with 174 markers, which give the 5 drc markers and 7 lvs shorts; its setup (-36.7 ps) and hold (-1.7 ps) misses come from routing a design that met both at global route, with no repair after routing (the ECO round is unrun). The layout check, the scan shift and the reset simulation pass on F5's final database and netlist (`runs/third_full_pass.rst`). The flow now splits the clock gates into groups of 8 within 45 um and repairs the test-enable nets at global route; both were run through global routing only (runs F6 and F10: no clock pin above 60 ps at the typical corner, no SE pin above 320 ps), not through routing and sign-off. `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
+Open: the design is not signed off. The whole sign-off run of F5 ends in SIGNOFF FAIL: 21 checks pass, among them ir, power, gatesim (the BIST runs on the final netlist), crossings, equiv and rtl; electrical fails on the test-enable nets of the split clock gates (0.51 ns of slew against 0.32); record failed because F5's figures moved from F3's record, and was renewed from F5 afterwards (`runs/signoff.csv`); routing, drc, lvs, slack, clocks and sdc are open on the rows of `signoff/pending`. F5's detailed routing was ended by setting after four passes (85 minutes at ten threads) with 174 markers, which give the 5 drc markers and 7 lvs shorts; its setup (-36.7 ps) and hold (-1.7 ps) misses come from routing a design that met both at global route, with no repair after routing (the ECO round is unrun). The layout check, the scan shift and the reset simulation pass on F5's final database and netlist (`runs/third_full_pass.rst`). The flow now splits the clock gates into groups of 8 within 45 um and repairs the test-enable nets at global route; both were run through global routing only (runs F6 and F10: no clock pin above 60 ps at the typical corner, no SE pin above 320 ps), not through routing and sign-off. `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
 
 ## Use
 
