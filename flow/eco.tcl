@@ -43,6 +43,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# new cells join the supplies before routing
+global_connect
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

@@ -26,13 +26,18 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 # scratch instead, as F3 did, added 25 mm of wire and turned met timing into
 # -90.2 ps setup and -99.4 ps hold. So repair runs again on what the
 # incremental routing made of it, up to three rounds.
+# Setup is repaired to a margin: in run F5 the worst path (u_trial.finish_valid
+# to u_trial.select_residual) read +1.9 ps here and -36.7 ps at sign-off on
+# the routed design, and the ECO round after routing has to reroute every net
+# that it touches.
+set setup_margin 15.0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -global_routing
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   puts [format "global route repair round %d: worst setup slack %.1f ps, worst hold slack %.1f ps" \
     $round $setup $hold]
-  if {$round > 0 && $setup >= 0 && $hold >= 0} {
+  if {$round > 0 && $setup >= $setup_margin && $hold >= 0} {
     break
   }
   global_route -start_incremental
@@ -51,8 +56,8 @@ for {set round 0} {$round < 3} {incr round} {
       set_case_analysis 0 [get_ports {scan_en test_mode}]
     }
   }
-  if {$setup < 0} {
-    repair_timing -setup -repair_tns 100
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
   repair_hold 5 40
   detailed_placement
