@@ -21,8 +21,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
-repair_hold 2 5
+# The margins stand for the difference between this session's extraction and
+# sign-off's. Setup is repaired by sizing, threshold voltage and pin swaps
+# only: with buffering as well, run F7 stopped with RSZ-0074 (no tree from
+# the global routes of a routed net).
+repair_timing -setup -setup_margin 10 -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_hold 5 5
 
 # Only new and resized cells move in legalization, and only their nets lose
 # their wires, so that the rest of the routing stands.
@@ -62,8 +67,39 @@ dict for {name net} $nets {
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
 global_route -end_incremental
 
-detailed_route \
-  -output_drc $reports/5_3_eco_drc.rpt \
-  -verbose 1
+# The router can stop early with DRT-1231, a pin without an access point, on
+# a net that the repair did not touch (run F7: the D pin of a store
+# flip-flop). Such nets lose their wires too, and the router runs again.
+for {set attempt 0} {1} {incr attempt} {
+  set failed [catch {
+    tee -variable drt_log {
+      detailed_route \
+        -output_drc $reports/5_3_eco_drc.rpt \
+        -verbose 1
+    }
+  } err]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $drt_log]
+  if {$pins eq {} || $attempt >= 3} {
+    error "eco: detailed routing failed: $err"
+  }
+  foreach {line pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name for the pin of DRT-1231"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $pin has no access point; its net [$net getName] is routed again"
+  }
+}
 
 write_db $build/5_3_eco.odb

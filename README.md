@@ -48,7 +48,7 @@ The sign-off command `signoff` must be installed on the machine, with OpenROAD, 
 | `make scan_shift reset_x NETLIST=...` | the two gate-level simulations on any netlist |
 | `python3 -m unittest` | the reference model's self-tests |
 
-`build/` may be a link to a folder elsewhere. A stage is rebuilt when the content of its inputs changes. The flow runs at four threads, and detailed routing at eight.
+`build/` may be a link to a folder elsewhere. A stage is rebuilt when the content of its inputs changes. The flow runs at four threads, and detailed routing and the ECO round at ten (`ROUTE_THREADS`).
 
 ## Layout of the repository
 
