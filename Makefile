@@ -142,9 +142,13 @@ $(BUILD)/5_2_route.spef: $(STAMPS)/extract $(BUILD)/5_2_route.odb
 	$(call run,5_2_extract,EXTRACT_IN=$(BUILD)/5_2_route.odb EXTRACT_OUT=$@ $(OPENROAD) flow/extract.tcl)
 
 $(STAMPS)/eco: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/hold.tcl flow/eco.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(REPAIR_CORNERS) $(ROUTE_THREADS))
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/hold.tcl flow/eco.tcl flow/eco_route.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(REPAIR_CORNERS) $(ROUTE_THREADS))
+# the router runs again, up to four times in all, while it ends with code 3
+# (a pin without an access point, whose net has lost its wires)
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
 	$(call run,5_3_eco,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco_route,{ status=1; for try in 1 2 3 4; do \
+	  $(OPENROAD) flow/eco_route.tcl && { status=0; break; }; [ $$? -eq 3 ] || break; done; [ $$status -eq 0 ]; })
 
 $(STAMPS)/final: FORCE
 	$(call stamp,flow/setup.tcl flow/final.tcl,$(FINAL_FROM))

@@ -59,6 +59,38 @@ foreach inst $changed {
     }
   }
 }
+# The router finds no access point on some pins of cells beside the changed
+# ones and stops (DRT-1231): in run F7, on four store and log flip-flops, one
+# at a time, 17 minutes a try. The nets of every cell within 1 um of a changed
+# cell lose their wires as well.
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
+    [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  foreach b $boxes {
+    lassign $b bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+puts "eco: $neighbours cells within 1 um of a changed cell"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -67,39 +99,6 @@ dict for {name net} $nets {
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
 global_route -end_incremental
 
-# The router can stop early with DRT-1231, a pin without an access point, on
-# a net that the repair did not touch (run F7: the D pin of a store
-# flip-flop). Such nets lose their wires too, and the router runs again.
-for {set attempt 0} {1} {incr attempt} {
-  set failed [catch {
-    tee -variable drt_log {
-      detailed_route \
-        -output_drc $reports/5_3_eco_drc.rpt \
-        -verbose 1
-    }
-  } err]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $drt_log]
-  if {$pins eq {} || $attempt >= 3} {
-    error "eco: detailed routing failed: $err"
-  }
-  foreach {line pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no instance $inst_name for the pin of DRT-1231"
-    }
-    set net [[$inst findITerm $term_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: $pin has no access point; its net [$net getName] is routed again"
-  }
-}
-
-write_db $build/5_3_eco.odb
+# flow/eco_route.tcl routes what this session left unrouted, in a session of
+# its own
+write_db $build/5_3_eco_repaired.odb

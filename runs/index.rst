@@ -205,6 +205,42 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      - no SE pin above 320 ps in shift
      - :doc:`third_full_pass`
+   * - F7, F6's tree, global route with repair to a 15 ps setup margin
+     - global route
+     - func +15.1
+     - 0
+     - +5.1
+     - 0
+     - not run
+     - 17,502 um2, no clock pin above 60 ps at TT, no SE pin above 320 ps
+     - :doc:`fourth_full_pass`
+   * - F7, detailed route (``ROUTE_END_ITER=20``, ten threads), fill, final views, GDS
+     - GDS
+     - not extracted
+     -
+     -
+     - 0
+     - 23,987 markers after the first pass, 3,596, 2,763, 146, 8, then 1 from the sixth to the twenty-first; 90 minutes
+     - 54.3% (layout check), 73,323 cells
+     - :doc:`fourth_full_pass`
+   * - F7, ECO round, three tries on the routed database
+     - stopped (DRT-1231, RSZ-0074, then 1,360 markers carried by the router)
+     - own extraction -26.95, +10.1 after sizing
+     -
+     - -4.74, +5.1 after 11 delay cells
+     -
+     - no database written
+     -
+     - :doc:`fourth_full_pass`
+   * - F7, whole sign-off run on the routed database without the ECO round (``make signoff``)
+     - sign-off: FAIL (routing, drc, lvs, clocks, record), open on slack, electrical and sdc, 21 checks passed
+     - setup -27.0 (SS)
+     - 0.259 ns over 25 endpoints
+     - -14.5 (FF)
+     - 0
+     - routing 1 marker, drc 0, lvs 0 (drc, lvs and clocks fail only on pending rows that nothing fails under)
+     - cell area 12,010 um2, 701,155 um of wire, 48.18 mW
+     - :doc:`fourth_full_pass`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 

@@ -1,0 +1,44 @@
+source flow/setup.tcl
+load_design $build/5_3_eco_repaired.odb
+set block [ord::get_db_block]
+set_thread_count $::env(ROUTE_THREADS)
+
+# The router can stop with DRT-1231, a pin without an access point, on a net
+# that the repair did not touch (run F7: store and log flip-flops, one or two
+# at a time, 10 to 17 minutes into each try). Such a pin's net then loses its
+# wires too, the database is written again, and the session ends with code 3
+# for make to start the router afresh. Run F7 ran the router again in the same
+# session instead, and it carried the failed tries' markers along: 1,360 that
+# no later pass could remove.
+set failed [catch {
+  tee -variable drt_log {
+    detailed_route \
+      -output_drc $reports/5_3_eco_drc.rpt \
+      -verbose 1
+  }
+} err]
+if {!$failed} {
+  write_db $build/5_3_eco.odb
+  exit 0
+}
+set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $drt_log]
+if {$pins eq {}} {
+  error "eco: detailed routing failed: $err"
+}
+foreach {line pin} $pins {
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name for the pin of DRT-1231"
+  }
+  set net [[$inst findITerm $term_name] getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $pin has no access point; its net [$net getName] is routed again"
+}
+write_db $build/5_3_eco_repaired.odb
+exit 3

@@ -1,0 +1,91 @@
+Fourth full pass
+================
+
+Run F7 takes the two changes that followed F5 (:doc:`third_full_pass`) through detailed routing, the ECO round and the whole sign-off run: clock gates split into groups of at most 8 flip-flops within 45 um as ICGx5, and electrical repair at global route with ``scan_en`` and ``test_mode`` switching. It starts from F1's placement, as F3 and F5 did, and ran in ``build/flow``.
+
+What changed after F5
+---------------------
+
+* Groups of at most 8 flip-flops within 45 um, as ICGx5, and electrical repair at global route with the test enables switching: see :doc:`third_full_pass`, section "After F5".
+* Global route repairs setup to a margin of 15 ps (``flow/grt.tcl``). In F5 the worst path, ``u_trial.finish_valid`` to ``u_trial.select_residual``, read +1.9 ps at global route and -36.7 ps at sign-off.
+* The ECO round (``flow/eco.tcl``) ran for the first time. It repairs setup to a margin of 10 ps by sizing, threshold voltage and pin swaps only, and hold to 5 ps with delay cells; the new cells join the supplies before routing; and where the router stops because a pin has no access point (DRT-1231), that pin's net loses its wires too and the router runs again.
+* Detailed routing may run up to 21 passes (``ROUTE_END_ITER=20``).
+
+Clock tree and global route
+---------------------------
+
+The tree stage is F6's: its scripts are unchanged since F6, and it ran in ``build/flow`` from the same placement at four threads, with the same result (1,112 gates, first global route 838,187 um as in F6). It ended at -21.4 ps setup and +5.1 ps hold after the four repair sessions, 17,489 um2.
+
+Global route found no overflow (M2 49.4%, M3 50.5%, M4 35.6% of the resources). Its three repair rounds read::
+
+   global route repair round 0: worst setup slack -56.5 ps, worst hold slack 2.0 ps
+   global route repair round 1: worst setup slack -9.3 ps, worst hold slack 3.8 ps
+   global route repair round 2: worst setup slack 13.0 ps, worst hold slack 5.0 ps
+
+and the stage ended at +15.1 ps setup and +5.1 ps hold, 17,502 um2, in 545 seconds. The scratch OpenSTA sessions of :doc:`third_full_pass` read this database at global-route parasitics: no clock pin above 60 ps at the typical corner (worst 47.3 ps of 15,470, on ``u_keys.hold_data``; gate outputs at most 36.8 ps), and no SE pin above 320 ps in shift at the slow corner (worst 290.5 ps of 1,112).
+
+Detailed route
+--------------
+
+Detailed routing ran at ten threads from 18:30 to 20:00, 90 minutes with loading and pin access, at 30.9 GB at its peak. By pass::
+
+   pass   minutes   markers after it    F5
+   0       27.7       23,987           24,281
+   1       27.0        3,596            3,822
+   2       16.1        2,763            2,435
+   3       10.2          146              174 (F5 ended here)
+   4        1.5            8
+   5-20    under 1         1
+
+One marker stayed from pass 5 to the last: a metal spacing on M2 between a wire of ``net8502`` and the routing obstruction of the sensor keep-out, at x 116.987 to 117.000 um, y 36.018 to 36.036 um. The router's obstruction is not drawn in the layout.
+
+ECO round
+---------
+
+Extraction of the routed database took 56 seconds. Against its own parasitics at the slow and fast corners in func, the routed design read -26.95 ps setup (75 endpoints, ``u_trial.select_syndrome``) and -4.74 ps hold (``u_ingress.beat_ecc[31]``). Three tries of the round ran:
+
+* As first written (no setup margin, buffering allowed): 27 cells resized and 3 hold buffers, +2.1 ps setup and +3.4 ps hold; the router then stopped with DRT-1231 on ``u_store.gen_row[58].syndrome_row[1]`` (D), a flip-flop whose nets the repair had not touched.
+* With the margins: repair stopped with RSZ-0074 (no tree from the global routes of ``net9447``) during buffering.
+* With sizing only: 43 cells resized (17 up, 26 in threshold voltage), 3 pin swaps and 11 hold buffers, +10.1 ps setup and +5.1 ps hold; 41 cells new or resized, 110 nets rerouted. The router, run again in the same session each time, stopped with DRT-1231 three times, on ``u_store.gen_row[58].syndrome_row[1]`` (D), then ``u_store.gen_row[32].residual_row[52]`` and ``u_store.gen_row[4].residual_row[45]`` (D), then ``u_event_log.timestamp[19]`` (SE), 10 to 17 minutes into each try; each time those nets lost their wires and it ran again. The fourth try passed pin access, but it carried the failed tries' markers: 2,481 after its first pass, then 1,447, 1,391, 1,361 and 1,360 from the fifth pass on (660 of them shorts), unchanged through pass 54, when the run was stopped. No database was written.
+
+The round was then rewritten (``flow/eco.tcl``, ``flow/eco_route.tcl``): the nets of every cell within 1 um of a changed cell lose their wires too (822 cells, 1,819 nets on F7), the repaired database is written, and the router runs in a session of its own, which make starts again, up to four times, when a pin has no access point. Its first run was killed by the kernel for memory at 20% of its first pass (28 GB), since the sign-off run below was sharing the machine; it was started again once that run had ended (see the end of this record).
+
+Final database and GDS
+----------------------
+
+Fill, the final database, DEF and netlist were written from the routed database without the ECO round (``make signoff FINAL_FROM=5_2_route ROUTE_END_ITER=20``) in 25 seconds, and the GDS in 17. The routed picture (``runs/routed.png``) is of this database.
+
+Sign-off
+--------
+
+The whole sign-off run (``build/signoff/full``, eight jobs, 51 minutes from 22:29; the rewritten ECO round shared the machine until the kernel killed its router) read::
+
+   SIGNOFF FAIL: 21 passed; failed: routing, drc, lvs, clocks, record; open: slack, electrical, sdc
+
+   PASS  lock, placement, size, structure, design, grid, equiv, crossings (9 of 9), coverage,
+         parasitics, corners, macros, bench, power, exceptions, constrained, gatesim (22 of 22,
+         the BIST runs among them), ir, rtl, mutants, goals
+   FAIL  lvs         nothing fails under the pending row of shorts                 (F5: 7 shorts)
+   FAIL  clocks      nothing fails under the pending row of clock-pin slew; worst 47.4 ps
+                                                                  (F5: 105.7 ps at 261 pins)
+   FAIL  drc         nothing fails under the pending row of rules, on 72 of 357 windows
+                                                                  (F5: 5 markers in 3 rules)
+   FAIL  routing     one marker: M2 metal spacing, net8502 against the keep-out's routing
+                     obstruction at (116.993, 36.027) um; nothing fails under the shorts row
+                                                                  (F5: 14 rule items)
+   OPEN  slack       setup -27.0 ps at SS in func and bist, 25 endpoints, u_trial.finish_valid
+                     to u_trial.select_syndrome[40]                               (F5: -36.7)
+                     hold -14.5 ps at FF, -9.9 at TT, -6.0 at SS, rd_ecc[31] to
+                     u_ingress.beat_ecc[31], scan_in[1] to a store SI            (F5: -1.7)
+   OPEN  electrical  slew: 79 to 104 pins over 0.32 ns, up to 0.37 ns at FF on the loads of
+                     net9754 (one BUFx10), SE pins of split gates up to 0.348 ns at SS
+                                                                  (F5: 0.51 ns, 142 pins)
+   OPEN  sdc         the locked limits' rows, as before
+   FAIL  record      timed endpoints 94,065 against 91,113 recorded (the split gates); the other
+                     19 figures within 2%
+
+Power 48.18 mW (F5: 47.61; clock 7.27 mW), worst static drop 1.29%, cell area 12,010 um2, 701,155 um of wire and 871,491 vias, utilization 53.3% by sign-off's count, clock skew 44.7 ps, clock latency 282 ps at SS. Four of the failures are pending rows that nothing fails under any more (lvs shorts, clock-pin slew, drc rules, routing shorts): they were removed from ``signoff/pending``, and the routing, slack and electrical rows carry F7's figures.
+
+The setup miss is the one that the ECO round read at its own extraction (-26.95 ps, the same endpoint), so the flow's extraction and sign-off's agree on this path. The hold miss on ``rd_ecc[31]`` is 10 ps worse in sign-off than in the ECO session: sign-off launches the input from a register's clock arrival (167 ps at FF here) and the SDC from the registers' mean, so port paths keep less hold margin at sign-off than the flow sees. The slew on ``net9754`` comes from a repair buffer with 77 loads whose routed wire is longer than its global-route estimate; no repair ran after routing.
+
+The project's own checks after the command passed: the layout check on the routed database (utilization 54.3% by the project's count, SLVT 373 of 73,323 cells, 75,373 nets routed, 16 chains traced), the scan shift simulation (16 chains, 14,352 flip-flops) and the reset simulation (8 outputs known from 70.25 ns after a 50 ns reset).
