@@ -89,3 +89,8 @@ Power 48.18 mW (F5: 47.61; clock 7.27 mW), worst static drop 1.29%, cell area 12
 The setup miss is the one that the ECO round read at its own extraction (-26.95 ps, the same endpoint), so the flow's extraction and sign-off's agree on this path. The hold miss on ``rd_ecc[31]`` is 10 ps worse in sign-off than in the ECO session: sign-off launches the input from a register's clock arrival (167 ps at FF here) and the SDC from the registers' mean, so port paths keep less hold margin at sign-off than the flow sees. The slew on ``net9754`` comes from a repair buffer with 77 loads whose routed wire is longer than its global-route estimate; no repair ran after routing.
 
 The project's own checks after the command passed: the layout check on the routed database (utilization 54.3% by the project's count, SLVT 373 of 73,323 cells, 75,373 nets routed, 16 chains traced), the scan shift simulation (16 chains, 14,352 flip-flops) and the reset simulation (8 outputs known from 70.25 ns after a 50 ns reset).
+
+The rewritten ECO round
+-----------------------
+
+The rewritten round (``make eco ROUTE_END_ITER=20``) was started again at 23:29 on F7's routed database, alone on the machine. Repair read and reached the same figures as the third try above (-26.95 to +10.1 ps setup, -4.74 to +5.1 ps hold, 41 cells new or resized), and 822 neighbouring cells brought the rerouted nets to 1,819, in 202 seconds. The router then ran in three sessions: the first stopped with DRT-1231 on ``u_store.gen_row[32].residual_row[52]`` and ``u_store.gen_row[4].residual_row[45]`` (D) 15 minutes into its first pass, the second on ``u_event_log.timestamp[19]`` (SE), and the third, from 00:24, passed its first pass with 10,172 markers and its second with 858. ``u_store.gen_row[58].syndrome_row[1]``, which had stopped every try of the old form first, did not stop it. At 01:25 the third session was in its third pass; its outcome, the final views from it and their sign-off are not part of this record. Each session spent about 4 minutes in pin access, which reported no pin without an access point (``#stdCellPinNoAp = 0``) before the router stopped on one.
