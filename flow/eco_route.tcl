@@ -10,13 +10,11 @@ set_thread_count $::env(ROUTE_THREADS)
 # for make to start the router afresh. Run F7 ran the router again in the same
 # session instead, and it carried the failed tries' markers along: 1,360 that
 # no later pass could remove.
-set failed [catch {
-  tee -variable drt_log {
-    detailed_route \
-      -output_drc $reports/5_3_eco_drc.rpt \
-      -verbose 1
-  }
-} err]
+# tee runs its command without substituting variables in it, so the
+# command is built as a list (run F7 lost a finished routing when the router
+# was given the literal path "$reports/5_3_eco_drc.rpt")
+set route_cmd [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
+set failed [catch {tee -variable drt_log $route_cmd} err]
 if {!$failed} {
   write_db $build/5_3_eco.odb
   exit 0

@@ -93,4 +93,4 @@ The project's own checks after the command passed: the layout check on the route
 The rewritten ECO round
 -----------------------
 
-The rewritten round (``make eco ROUTE_END_ITER=20``) was started again at 23:29 on F7's routed database, alone on the machine. Repair read and reached the same figures as the third try above (-26.95 to +10.1 ps setup, -4.74 to +5.1 ps hold, 41 cells new or resized), and 822 neighbouring cells brought the rerouted nets to 1,819, in 202 seconds. The router then ran in three sessions: the first stopped with DRT-1231 on ``u_store.gen_row[32].residual_row[52]`` and ``u_store.gen_row[4].residual_row[45]`` (D) 15 minutes into its first pass, the second on ``u_event_log.timestamp[19]`` (SE), and the third, from 00:24, went from 10,172 markers after its first pass to 858, 463, 14 and then 1 from its fifth pass on (the passes of the fifth on under a minute each). ``u_store.gen_row[58].syndrome_row[1]``, which had stopped every try of the old form first, did not stop it. At 01:32 it was still in the passes that the router runs up to its limit of 64 with one marker left, since the round sets no end; the database it writes, the final views from it and their sign-off are not part of this record. Each session spent about 4 minutes in pin access, which reported no pin without an access point (``#stdCellPinNoAp = 0``) before the router stopped on one.
+The rewritten round (``make eco ROUTE_END_ITER=20``) was started again at 23:29 on F7's routed database, alone on the machine. Repair read and reached the same figures as the third try above (-26.95 to +10.1 ps setup, -4.74 to +5.1 ps hold, 41 cells new or resized), and 822 neighbouring cells brought the rerouted nets to 1,819, in 202 seconds. The router then ran in three sessions: the first stopped with DRT-1231 on ``u_store.gen_row[32].residual_row[52]`` and ``u_store.gen_row[4].residual_row[45]`` (D) 15 minutes into its first pass, the second on ``u_event_log.timestamp[19]`` (SE), and the third, from 00:24, went from 10,172 markers after its first pass to 858, 463, 14 and then 1 from its fifth pass on (the passes of the fifth on under a minute each). ``u_store.gen_row[58].syndrome_row[1]``, which had stopped every try of the old form first, did not stop it. The router ended after its thirty-first pass with that one marker, at 01:48, and then stopped with ODB-0269: ``flow/eco_route.tcl`` handed it the literal path ``$reports/5_3_eco_drc.rpt`` for its markers, since ``tee`` runs its command without substituting variables, so no database was written and the ECO's routing was lost. The script now builds the command as a list; the round has not been run again. Each session spent about 4 minutes in pin access, which reported no pin without an access point (``#stdCellPinNoAp = 0``) before the router stopped on one.
