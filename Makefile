@@ -30,6 +30,9 @@ PLACE_MODE ?= func
 ROUTE_THREADS ?= 10
 ROUTE_END_ITER ?=
 
+# the last pass of the ECO round's router, counted from 0
+ECO_END_ITER ?= 12
+
 # the database that fill and the final views start from: the routed one, or
 # 5_3_eco after the ECO round
 FINAL_FROM ?= 5_2_route
@@ -37,7 +40,7 @@ FINAL_FROM ?= 5_2_route
 # corners loaded where hold is repaired
 REPAIR_CORNERS ?= slow fast
 
-export BUILD FINAL_FROM THREADS ROUTE_THREADS ROUTE_END_ITER REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE
+export BUILD FINAL_FROM THREADS ROUTE_THREADS ROUTE_END_ITER ECO_END_ITER REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -142,12 +145,12 @@ $(BUILD)/5_2_route.spef: $(STAMPS)/extract $(BUILD)/5_2_route.odb
 	$(call run,5_2_extract,EXTRACT_IN=$(BUILD)/5_2_route.odb EXTRACT_OUT=$@ $(OPENROAD) flow/extract.tcl)
 
 $(STAMPS)/eco: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/hold.tcl flow/eco.tcl flow/eco_route.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(REPAIR_CORNERS) $(ROUTE_THREADS))
-# the router runs again, up to four times in all, while it ends with code 3
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/hold.tcl flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(REPAIR_CORNERS) $(ROUTE_THREADS) $(ECO_END_ITER))
+# the router runs again, up to six times in all, while it ends with code 3
 # (a pin without an access point, whose net has lost its wires)
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
 	$(call run,5_3_eco,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/eco.tcl)
-	$(call run,5_3_eco_route,{ status=1; for try in 1 2 3 4; do \
+	$(call run,5_3_eco_route,{ status=1; for try in 1 2 3 4 5 6; do \
 	  $(OPENROAD) flow/eco_route.tcl && { status=0; break; }; [ $$? -eq 3 ] || break; done; [ $$status -eq 0 ]; })
 
 $(STAMPS)/final: FORCE

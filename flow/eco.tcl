@@ -21,6 +21,23 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+source flow/eco_repair.tcl
+
+# Slew first, since its buffers add delay. The routed wires took run F7's
+# test enables and one data net over the limit (79 to 104 pins at sign-off),
+# where global-route parasitics had read them under it. The test enables
+# switch for this repair, as at global route, since a held net is not
+# repaired.
+set held [expr {$::env(PLACE_MODE) ne "shift"}]
+if {$held} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+repair_design -slew_margin 15 -cap_margin 10
+puts "eco: [split_slow_loads 5 $reports/5_3_eco_slew.rpt] nets split by location"
+if {$held} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 # The margins stand for the difference between this session's extraction and
 # sign-off's. Setup is repaired by sizing, threshold voltage and pin swaps
 # only: with buffering as well, run F7 stopped with RSZ-0074 (no tree from
@@ -28,6 +45,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_hold 5 5
+repair_port_hold 5 3
+report_worst_slack -max
+report_worst_slack -min
 
 # Only new and resized cells move in legalization, and only their nets lose
 # their wires, so that the rest of the routing stands.
@@ -91,6 +111,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $neighbours cells within 1 um of a changed cell"
+# nets with router markers left after detailed routing are routed afresh
+# (run F7: one M2 spacing marker between net8502 and the keep-out's routing
+# obstruction, which twenty passes had not removed)
+set stream [open $reports/5_2_route_drc.rpt]
+set marked [regexp -all -inline {net:(\S+)} [read $stream]]
+close $stream
+foreach {token name} $marked {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name for a router marker"
+  }
+  dict set nets $name $net
+}
+puts "eco: [expr {[llength $marked] / 2}] router markers' nets routed afresh"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

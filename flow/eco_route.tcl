@@ -13,7 +13,10 @@ set_thread_count $::env(ROUTE_THREADS)
 # tee runs its command without substituting variables in it, so the
 # command is built as a list (run F7 lost a finished routing when the router
 # was given the literal path "$reports/5_3_eco_drc.rpt")
-set route_cmd [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
+# ECO_END_ITER ends the router after that pass: run F7's ECO router reached
+# its last marker in its fifth pass and then ran 26 more without a change.
+set route_cmd [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ECO_END_ITER)]
 set failed [catch {tee -variable drt_log $route_cmd} err]
 if {!$failed} {
   write_db $build/5_3_eco.odb

@@ -1,0 +1,165 @@
+# Repairs of the ECO round that OpenROAD's own commands leave open on a
+# routed database. Sourced by flow/eco.tcl after the SDC and the parasitics.
+
+# Port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival in the SDC). Sign-off times one corner a session, where
+# that register sits at the corner's mean; this session loads two, and the
+# register that is nearest at both can sit later than each corner's mean, so
+# that a port's data leaves later here than at sign-off and hold reads better
+# by that much (run F7: 11.6 ps at the fast corner and 11.8 ps at the slow one
+# for core_clk, -4.7 ps here on rd_ecc[31] against -14.5 ps at sign-off).
+# Returns {clock {corner ps}}: how much later the reference register is than
+# the mean, or nothing for a clock that no port delay refers to.
+proc port_launch_offsets {} {
+  set offsets {}
+  foreach key [array names ::clock_arrival::chosen] {
+    set pin $::clock_arrival::chosen($key)
+    set clock [lindex [split $key ,] 0]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict for {corner seconds} [dict get $arrival $clock] {
+      dict set offsets $clock $corner [expr {($seconds - [dict get $means $corner]) * 1e12}]
+    }
+  }
+  return $offsets
+}
+
+# Hold on paths from input ports, to the margin plus the later launch above,
+# by a delay cell ahead of each endpoint that misses it. An endpoint whose
+# setup slack would not take the cell is left and reported.
+proc repair_port_hold {margin rounds} {
+  set offsets [port_launch_offsets]
+  puts "eco: port launch later than the mean by $offsets ps"
+  set inputs [all_inputs -no_clocks]
+  # delay cells, least first, with their delay in ps at the fast corner
+  # and what they take from setup at the slow one: the Liberty's delay at a
+  # light load, and a fifth more for wire and derate
+  set cells {
+    HB1xp67_ASAP7_75t_R 13 36
+    HB2xp67_ASAP7_75t_R 20 55
+    HB3xp67_ASAP7_75t_R 27 75
+    HB4xp67_ASAP7_75t_R 35 95
+  }
+  set inserted 0
+  set skipped {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set deficits {}
+    dict for {clock corners} $offsets {
+      dict for {corner offset} $corners {
+        set needed [expr {$margin + max(0.0, $offset)}]
+        foreach path [find_timing_paths -path_delay min -corner $corner -from $inputs \
+                        -slack_max $needed -group_path_count 100000 -endpoint_path_count 1] {
+          set start_clock [get_property $path startpoint_clock]
+          if {$start_clock eq "" || [get_name $start_clock] ne $clock} {
+            continue
+          }
+          set pin [get_full_name [get_property $path endpoint]]
+          set deficit [expr {$needed - [get_property $path slack]}]
+          if {![dict exists $deficits $pin] || [dict get $deficits $pin] < $deficit} {
+            dict set deficits $pin $deficit
+          }
+        }
+      }
+    }
+    if {[dict size $deficits] == 0} {
+      break
+    }
+    set fixed 0
+    dict for {pin deficit} $deficits {
+      if {$pin in $skipped} {
+        continue
+      }
+      # one cell per round: the least that covers the miss, or the largest
+      # that setup allows
+      set setup [get_property [get_pins $pin] slack_max]
+      set cell ""
+      foreach {name hold_ps setup_ps} $cells {
+        if {$setup_ps > $setup} {
+          break
+        }
+        set cell $name
+        if {$hold_ps >= $deficit} {
+          break
+        }
+      }
+      if {$cell eq ""} {
+        lappend skipped $pin
+        puts "eco: hold on $pin misses by [format %.1f $deficit] ps, setup slack [format %.1f $setup] ps: left"
+        continue
+      }
+      incr inserted
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+        -buffer_name eco_port_hold_$inserted -net_name eco_port_hold_net_$inserted
+      incr fixed
+    }
+    puts "eco: port hold round $round: [dict size $deficits] endpoints below the margin, $fixed delay cells"
+    if {$fixed == 0} {
+      break
+    }
+  }
+  puts "eco: $inserted delay cells on port paths, [llength $skipped] endpoints left"
+}
+
+# Slew from the routed wires: repair_design buffers by its own estimate,
+# and a net whose far loads are slow only through the wire (run F7: SE pins of
+# the store's clock gates, 341 ps at the fast corner behind a BUFx24 with 89
+# loads) it leaves as it is. Each net's loads over the limit less the margin
+# go behind a new buffer at their centroid. Returns the number of buffers.
+proc split_slow_loads {margin_percent report} {
+  set block [ord::get_db_block]
+  set slow {}
+  foreach corner {slow fast} {
+    report_check_types -max_slew -violators -corner $corner > $report
+    set stream [open $report]
+    set lines [split [read $stream] \n]
+    close $stream
+    foreach line $lines {
+      if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((VIOLATED|MET)\)$} $line -> pin limit slew slack]} {
+        error "eco: unparsed line in the slew report: $line"
+      }
+      if {$slew > $limit * (1.0 - $margin_percent / 100.0)} {
+        dict set slow $pin 1
+      }
+    }
+  }
+  # the margin applies to the loads of nets that miss the limit itself
+  set by_net {}
+  foreach pin [dict keys $slow] {
+    # a port or a driver's own slew is left to repair_design
+    if {[string first / $pin] < 0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $pin in the database"
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    dict lappend by_net [$net getName] [list $iterm [get_pins $pin]]
+  }
+  set count 0
+  dict for {net_name iterms} $by_net {
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach load $iterms {
+      lassign $load iterm pin
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      lappend pins $pin
+    }
+    set n [llength $iterms]
+    set location [list [ord::dbu_to_microns [expr {round($x / $n)}]] [ord::dbu_to_microns [expr {round($y / $n)}]]]
+    incr count
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location $location \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    puts "eco: $n loads of $net_name behind eco_slew_$count at $location"
+  }
+  return $count
+}
