@@ -27,15 +27,16 @@ PLACE_MODE ?= func
 # detailed routing runs at its own fixed thread count, so that it repeats;
 # ROUTE_END_ITER, if set, is the last pass that it runs, counted from 0
 # (1 gave two passes in run F3). Run F3 peaked at 32.4 GB with eight threads.
+# Run F7 reached its last marker in the sixth pass and ran to the twenty-first.
 ROUTE_THREADS ?= 10
-ROUTE_END_ITER ?=
+ROUTE_END_ITER ?= 20
 
 # the last pass of the ECO round's router, counted from 0
 ECO_END_ITER ?= 12
 
-# the database that fill and the final views start from: the routed one, or
-# 5_3_eco after the ECO round
-FINAL_FROM ?= 5_2_route
+# the database that fill and the final views start from: 5_3_eco after the
+# ECO round, or the routed one (5_2_route)
+FINAL_FROM ?= 5_3_eco
 
 # corners loaded where hold is repaired
 REPAIR_CORNERS ?= slow fast

@@ -53,7 +53,7 @@ The round was then rewritten (``flow/eco.tcl``, ``flow/eco_route.tcl``): the net
 Final database and GDS
 ----------------------
 
-Fill, the final database, DEF and netlist were written from the routed database without the ECO round (``make signoff FINAL_FROM=5_2_route ROUTE_END_ITER=20``) in 25 seconds, and the GDS in 17. The routed picture (``runs/routed.png``) is of this database.
+Fill, the final database, DEF and netlist were written from the routed database without the ECO round (``make signoff FINAL_FROM=5_2_route ROUTE_END_ITER=20``) in 25 seconds, and the GDS in 17. The routed picture was first of this database; it is now of the final database after the ECO round below.
 
 Sign-off
 --------
@@ -94,3 +94,40 @@ The rewritten ECO round
 -----------------------
 
 The rewritten round (``make eco ROUTE_END_ITER=20``) was started again at 23:29 on F7's routed database, alone on the machine. Repair read and reached the same figures as the third try above (-26.95 to +10.1 ps setup, -4.74 to +5.1 ps hold, 41 cells new or resized), and 822 neighbouring cells brought the rerouted nets to 1,819, in 202 seconds. The router then ran in three sessions: the first stopped with DRT-1231 on ``u_store.gen_row[32].residual_row[52]`` and ``u_store.gen_row[4].residual_row[45]`` (D) 15 minutes into its first pass, the second on ``u_event_log.timestamp[19]`` (SE), and the third, from 00:24, went from 10,172 markers after its first pass to 858, 463, 14 and then 1 from its fifth pass on (the passes of the fifth on under a minute each). ``u_store.gen_row[58].syndrome_row[1]``, which had stopped every try of the old form first, did not stop it. The router ended after its thirty-first pass with that one marker, at 01:48, and then stopped with ODB-0269: ``flow/eco_route.tcl`` handed it the literal path ``$reports/5_3_eco_drc.rpt`` for its markers, since ``tee`` runs its command without substituting variables, so no database was written and the ECO's routing was lost. The script now builds the command as a list; the round has not been run again. Each session spent about 4 minutes in pin access, which reported no pin without an access point (``#stdCellPinNoAp = 0``) before the router stopped on one.
+
+The ECO round with slew and port-hold repair
+--------------------------------------------
+
+The round was given two more repairs before it ran again (``flow/eco_repair.tcl``), from what F7's sign-off run and the flow's own extraction read on the routed database. A session of the flow on F7's routed database and parasitics showed the same slew misses as sign-off (79 pins at SS, 104 at FF, up to 370 ps), and showed why the port paths' hold reads better in the flow: the register that the port budgets refer to, the one nearest the mean arrival at both corners together, is 11.6 ps after the fast corner's mean and 11.8 ps after the slow one's for ``core_clk`` (0.1 ps for ``ring_clk``), while sign-off, one corner a session, refers to the register at that corner's mean (its SDC names ``u_store.gen_row[30].residual_row[45]``, the one nearest the fast corner's mean). With a hold margin of 5 ps for every endpoint, 10 endpoints at FF were below it; with 15 ps, 1,417 were, so the margin is widened on the port paths alone. ``repair_design`` in that session, with the test enables held, repaired net9754's loads and left the test-enable pins, and with them switching it left the SE pins of the syndrome gates on one net (89 loads behind a BUFx24, 113 ps of wire delay) at 341 ps, which its own estimate did not see; those loads now go behind a buffer of their own.
+
+The round ran (``make eco ROUTE_END_ITER=20``, commit e57962a) from 02:59 on F7's routed database, alone on the machine. In 401 seconds: ``repair_design`` inserted 43 buffers in 35 nets, and 28 loads of net14625 went behind a BUFx12f at their centroid; sizing took setup from -26.95 to +9.7 ps (43 cells resized, 17 up and 26 in threshold voltage, 3 pin swaps); ``repair_timing -hold`` inserted 11 delay cells; the port paths, held to 16.6 ps at FF and 16.8 at SS, took 50 delay cells (HB1xp67 to HB4xp67) at 50 endpoints, and 12 endpoints of ``u_keys.hold_data``, short of it by 0.4 to 5.2 ps, were left, since their setup slack (24 to 34 ps) would not take the least delay cell. Hold after the round: +5.1 ps. 135 cells were new or resized, and with 2,608 neighbours and the marker's net, 5,104 nets lost their wires.
+
+The router ran in three sessions, 8,247 seconds in all. The first stopped with DRT-1231 on ``u_store.gen_row[32].residual_row[52]`` and ``u_store.gen_row[4].residual_row[45]`` (D) 30 minutes in, and the second on ``u_event_log.timestamp[19]`` (SE), the same pins as in the earlier run; those nets then lost their wires and make started the router again. The pins lie 4 to 9 um from the nearest changed cell, on nets of 58 to 65 pins (read from the repaired database). The third session went from 17,511 markers after its first pass to 1,478, 832, 51, 4, 4 and then 1 from the seventh pass to the thirteenth (``ECO_END_ITER=12``), and wrote ``5_3_eco.odb``. The one marker is the same M2 spacing between net8502 and the keep-out's routing obstruction, now at (116.987, 34.596) um: routing the net afresh did not remove it. The router peaked at 30.2 GB at ten threads.
+
+Fill, the final database, DEF and netlist were written from the ECO database (``make signoff FINAL_FROM=5_3_eco ROUTE_END_ITER=20``) in 19 seconds, the GDS in 16, and the routed picture (``runs/routed.png``) is of this final database. The whole sign-off run (``build/signoff/full``, eight jobs, from 05:27, 53 minutes) read::
+
+   SIGNOFF FAIL: 24 passed; failed: slack, record; open: routing, electrical, sdc
+
+   PASS  lock, placement, size, structure, design, grid, equiv, crossings (9 of 9), lvs, macros,
+         bench, coverage, power, parasitics, corners, ir, rtl, gatesim (22 of 22, the BIST runs
+         among them), drc, mutants, exceptions, clocks, constrained, goals
+   FAIL  slack       54 of 56: every mode and corner met; the two pending rows of setup and
+                     hold had nothing under them            (before the ECO round: -27.0, -14.5)
+                     setup +14.5 ps at SS in func and bist, +93.3 at TT, +124.9 at FF
+                     hold +16.5 ps at SS, +9.5 at TT, +1.5 at FF in func, +0.9 at FF in shift
+   OPEN  electrical  slew: 12 pins over 0.32 ns at SS, 11 at TT, 22 at FF, up to 0.3375 ns, the
+                     SE pins of the residual store's split clock gates, a few of the syndrome
+                     store's                               (before: 79 to 104 pins, up to 0.37 ns)
+   OPEN  routing     the one M2 spacing marker of net8502 against the keep-out's obstruction,
+                     now at (116.993, 34.605) um
+   OPEN  sdc         the locked limits' rows, as before
+   FAIL  record      setup slack (+0.0145 ns against -0.0367 recorded from F5) and the count of
+                     timed endpoints (94,065 against 91,113); the other 18 figures within 2%
+
+Power 48.18 mW (clock 7.27 mW, macros 18.32 mW), static drop VDD 1.09% and VSS 1.29%, cell area 12,022 um2, 701,092 um of wire and 871,759 vias, 73,428 cells placed, utilization 53.3% by sign-off's count, clock skew 45.1 ps, port skew 27.0 ps, clock latency 283 ps at SS, worst clock-pin slew 51.7 ps.
+
+Setup met by 14.5 ps against the 10 ps that the round repaired to at its own extraction, and the port paths' hold met at every corner: the worst hold is +0.9 ps at FF in shift, where the round did not repair (it ran in func), and +1.5 ps in func, where the round's own extraction read +5.1 ps for every endpoint and 16.6 ps or more for the ports' but twelve. Sign-off confirms the 11.6 ps difference at the fast corner on the port paths: ``rd_ecc[31]`` no longer misses.
+
+The slew misses left are test-enable pins that the round's ``repair_design`` had buffered by its own estimate of the new nets' wires, which the routed wires exceed (up to 0.3375 ns, where the 15% margin aimed at 0.272 ns); the split by location, which reads the extracted wires, ran after that repair and saw those nets at the estimate, so it moved only the syndrome gates' loads of net14625. Splitting by location before ``repair_design``, on the extracted parasitics as routed, would have reached them; it has not been run.
+
+The project's own checks after the command passed on the final database and netlist: the layout check (utilization 54.3% by the project's count, SLVT 391 of 73,428 cells, chains traced), the scan shift simulation (16 chains, 14,352 flip-flops) and the reset simulation (the eight control outputs known from 70.25 ns, the end of the 50 ns reset, to 370.25 ns).

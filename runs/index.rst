@@ -241,6 +241,24 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - routing 1 marker, drc 0, lvs 0 (drc, lvs and clocks fail only on pending rows that nothing fails under)
      - cell area 12,010 um2, 701,155 um of wire, 48.18 mW
      - :doc:`fourth_full_pass`
+   * - F7, ECO round on the routed database: slew, setup by sizing, hold, port hold against sign-off's launch (commit e57962a)
+     - ECO database, routed in three router sessions (two stopped on DRT-1231)
+     - own extraction -26.95, +9.7 after the round
+     -
+     - -4.74, +5.1 after 11 delay cells and 50 on port paths
+     - 0
+     - 17,511 markers after the first pass of the third session, 1,478, 832, 51, 4, 4, then 1 from the seventh to the thirteenth; 2.4 hours in all
+     - 135 cells new or resized, 5,104 nets routed again
+     - :doc:`fourth_full_pass`
+   * - F7 after its ECO round, whole sign-off run (``make signoff FINAL_FROM=5_3_eco ROUTE_END_ITER=20``)
+     - sign-off: FAIL (slack and record), open on routing, electrical and sdc, 24 checks passed
+     - setup +14.5 (SS)
+     - 0
+     - +0.9 (FF, shift)
+     - 0
+     - routing 1 marker, drc 0, lvs 0; slack failed only on its two pending rows, which nothing failed under
+     - cell area 12,022 um2, 701,092 um of wire, 48.18 mW
+     - :doc:`fourth_full_pass`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 
