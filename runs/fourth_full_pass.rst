@@ -131,3 +131,7 @@ Setup met by 14.5 ps against the 10 ps that the round repaired to at its own ext
 The slew misses left are test-enable pins that the round's ``repair_design`` had buffered by its own estimate of the new nets' wires, which the routed wires exceed (up to 0.3375 ns, where the 15% margin aimed at 0.272 ns); the split by location, which reads the extracted wires, ran after that repair and saw those nets at the estimate, so it moved only the syndrome gates' loads of net14625. Splitting by location before ``repair_design``, on the extracted parasitics as routed, would have reached them; it has not been run.
 
 The project's own checks after the command passed on the final database and netlist: the layout check (utilization 54.3% by the project's count, SLVT 391 of 73,428 cells, chains traced), the scan shift simulation (16 chains, 14,352 flip-flops) and the reset simulation (the eight control outputs known from 70.25 ns, the end of the 50 ns reset, to 370.25 ns).
+
+After the sign-off run, a session of the flow on F7's routed database and parasitics ran the split by location before ``repair_design``, with the test enables switching and a margin of 10% (a probe, not a stage of the flow): it put the slow loads of five nets behind buffers of their own (net14402 with 23 loads, which carries ``u_store.gen_row[12].u_residual_gate.u_icg_clone1/SE``, the worst pin above; net9754 with 32; net14410 with 13; net14625 with 28; net14399 with 8), and ``repair_design`` then buffered 31 nets more. The order has not been changed in the flow, routed or signed off.
+
+The record was renewed from this final database by two runs of a part: ``signoff run --only slack,power,routing --record`` (``build/signoff/record``, 25 minutes; slack and power passed, routing open on the one marker) wrote setup slack, hold slack, power, wire length and period, and ``--only constrained --record`` (``build/signoff/record2``, 40 minutes; constrained passed) wrote the count of timed endpoints, 94,065. The other figures in ``runs/signoff.csv`` were within 2% in the whole run and were left as recorded.

@@ -9,11 +9,11 @@ hagetmau_ecu,corrected_line_rate,1
 hagetmau_ecu,die_area_um2,33660
 hagetmau_ecu,excepted_endpoints,312
 hagetmau_ecu,exceptions,16
-hagetmau_ecu,hold_slack_ns,-0.0017
+hagetmau_ecu,hold_slack_ns,0.00089
 hagetmau_ecu,max_delays_ns,1
 hagetmau_ecu,period_ns,1
-hagetmau_ecu,power_mw,47.6121
-hagetmau_ecu,setup_slack_ns,-0.036665
+hagetmau_ecu,power_mw,48.1841
+hagetmau_ecu,setup_slack_ns,0.014488
 hagetmau_ecu,synth_cells,64232
-hagetmau_ecu,timed_endpoints,91113
-hagetmau_ecu,wire_length_um,704430
+hagetmau_ecu,timed_endpoints,94065
+hagetmau_ecu,wire_length_um,701092

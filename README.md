@@ -4,7 +4,7 @@ Hagetmau-ECU is the MAC-guided error correction unit of a server processor's mem
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed final database of run F7 after 21 passes of detailed routing, with one router marker left (the sensor keep-out hatched, bump pads green). `runs/placed.png` is the placed design of run F1.
+The picture is the final database of run F7 after its ECO round (the routed database repaired for slew, setup and hold, and routed again to one router marker; the sensor keep-out hatched, bump pads green). `runs/placed.png` is the placed design of run F1.
 
 ## Targets and results
 
@@ -14,24 +14,24 @@ The picture is the routed final database of run F7 after 21 passes of detailed r
 | clean latency, last beat in to first beat out | at most 9 cycles | 8 | bench, latency |
 | corrected line rate | 64/N cycles (16 at N = 4) | 16 | bench, dead_device |
 | trial engines N | 4 or 8, nearest 50,000 cells | 4 (59,576 cells against 61,214 at N = 8, flat trial synthesis; 64,232 in the flow) | first synthesis |
-| setup slack at SS, func, 1.0 GHz | 0 or more | -27.0 ps (25 endpoints; +15.1 ps after repair at global route, no repair after routing) | F7, whole sign-off run |
-| hold slack, every mode | 0 or more | -14.5 ps at FF, -9.9 ps at TT, -6.0 ps at SS (input-port and scan-in paths, every mode; +5.1 ps at global route) | F7, whole sign-off run |
-| static IR drop at 1.25 times the workload's power | at most 3% (2.4% at the workload's power) | VDD 1.09%, VSS 1.29% at the sustained run's power (48.18 mW, macros 18.3 mW) | F7, whole sign-off run |
-| SLVT share | at most 25% of cells | 0.5% (373 of 73,323 cells) | F7, final database, layout check |
-| hold cells | as few as the margins allow | 1,165 delay cells (F1: 17,254 buffers) | F7, final netlist |
-| utilization | 52% | 52.2% placed (F1, repeated in F3, F5 and F7), 54.3% in the final database with trees, split clock gates and hold cells | F7, layout check |
+| setup slack at SS, func, 1.0 GHz | 0 or more | +14.5 ps (func and bist; -27.0 ps before the ECO round) | F7 after its ECO round, whole sign-off run |
+| hold slack, every mode | 0 or more | +0.9 ps at FF in shift, +1.5 ps at FF in func, +9.5 ps at TT, +16.5 ps at SS (-14.5 ps at FF before the ECO round) | F7 after its ECO round, whole sign-off run |
+| static IR drop at 1.25 times the workload's power | at most 3% (2.4% at the workload's power) | VDD 1.09%, VSS 1.29% at the sustained run's power (48.18 mW, macros 18.3 mW) | F7 after its ECO round, whole sign-off run |
+| SLVT share | at most 25% of cells | 0.5% (391 of 73,428 cells) | F7 after its ECO round, final database, layout check |
+| hold cells | as few as the margins allow | 1,226 delay cells, 61 of them from the ECO round (F1: 17,254 buffers) | F7 after its ECO round, final netlist |
+| utilization | 52% | 52.2% placed (F1, repeated in F3, F5 and F7), 54.3% in the final database with trees, split clock gates and hold cells | F7 after its ECO round, layout check |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, CI |
 | line and branch coverage | 90% | passed | sign-off coverage, CI |
 
-Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect. The slack, drop and power figures come from the whole sign-off run of F7 on its routed database, before any repair after routing (`runs/fourth_full_pass.rst`).
+Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect. The slack, drop and power figures come from the whole sign-off run of F7 after its ECO round, on the final database of commit e57962a's flow (`runs/fourth_full_pass.rst`).
 
 ## State
 
 The RTL is frozen. A later change to it needs a reason from a timing or layout report, a review or a failing test.
 
-Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist; the flow through global routing with scan chains (stitched again in the clock trees' order), clock trees and repair at both corners in every mode (delay cells for hold); the outline at 204 x 165 um; detailed routing to a single router marker, with lvs and drc clean and every clock pin within the slew limit in sign-off (F7); the scripts of the later stages and of the project's own checks.
+Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist; the flow through global routing with scan chains (stitched again in the clock trees' order), clock trees and repair at both corners in every mode (delay cells for hold); the outline at 204 x 165 um; detailed routing to a single router marker; an ECO round on the routed database after which sign-off finds setup and hold met in every mode and corner, with lvs and drc clean and every clock pin within the slew limit (F7); the scripts of the later stages and of the project's own checks.
 
-Open: the design is not signed off. The whole sign-off run of F7 ends in SIGNOFF FAIL: 21 checks pass, among them ir, power, gatesim (the BIST runs on the final netlist), crossings, equiv and rtl; lvs, drc and clocks fail only because nothing fails any more under their pending rows, which are now removed; routing fails on one router marker beside the sensor keep-out; record fails on the count of timed endpoints, which the split clock gates raised (94,065 against 91,113 recorded from F5); slack, electrical and sdc are open on the rows of `signoff/pending`. The setup (-27.0 ps) and hold (-14.5 ps) misses and the slew misses (up to 0.37 ns against 0.32, on the loads of one repair buffer and on the split gates' test enables) are what routing added to a design that met them at global route: the ECO round that would repair them on the routed database has not yet finished a run (F7's tries stopped on pins without an access point; the round now routes in a session of its own and starts again). The layout check, the scan shift and the reset simulation pass on F7's final database and netlist (`runs/fourth_full_pass.rst`). `signoff/pending` lists the sign-off items that are known to fail, with their reasons.
+Open: the design is not signed off. The whole sign-off run of F7 after its ECO round ends in SIGNOFF FAIL: 24 checks pass, among them lvs, drc, clocks, ir, power, gatesim (the BIST runs on the final netlist), crossings, equiv and rtl; setup and hold are met in every mode and corner, and slack failed only because its setup and hold rows in `signoff/pending` had nothing left under them, and those rows are now removed; record failed on the setup slack and the count of timed endpoints, which moved from the F5 figures it held, and it is renewed from this run; electrical is open on 11 to 22 test-enable pins of the store's split clock gates, up to 0.3375 ns against 0.32 ns, which the ECO round's slew repair did not reach (its split by location read those nets after `repair_design` had changed them); routing is open on one router marker beside the sensor keep-out, which routing the net afresh did not remove; sdc is open on the locked limits' rows. Each of them stands in `signoff/pending` with its reason. The layout check, the scan shift and the reset simulation pass on the final database and netlist (`runs/fourth_full_pass.rst`).
 
 ## Use
 
@@ -40,9 +40,9 @@ The sign-off command `signoff` must be installed on the machine, with OpenROAD, 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the bench, mutants, coverage and design checks, the flow through placement with its own layout check, and an early sign-off run on the placed database |
-| `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (run F7 ran it from its tree database on, with `ROUTE_END_ITER=20`, in about three and a half hours; from a clean checkout it has not run to the end in one session) |
-| `make synth floorplan pdn place cts grt route final gds` | the flow stages, each saving a checkpoint under `build/flow/`; `ROUTE_END_ITER=N` ends detailed routing after pass N, counted from 0 |
-| `make final FINAL_FROM=5_3_eco` | an ECO round on the routed database against its own extracted parasitics, with only the touched nets and their neighbours' routed again, and the final views from it (F7's tries did not finish; see `runs/fourth_full_pass.rst`) |
+| `make signoff` | the flow from a clean checkout to GDS through the ECO round, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (run F7 ran it in stages: about three and a half hours from its tree database to the routed one, 2.4 hours for the ECO round with its three router sessions, and an hour for the final views and the sign-off run; from a clean checkout it has not run to the end in one session) |
+| `make synth floorplan pdn place cts grt route eco final gds` | the flow stages, each saving a checkpoint under `build/flow/`; `ROUTE_END_ITER=N` (20 unless given) ends detailed routing after pass N, counted from 0, and `ECO_END_ITER` (12) the ECO round's router |
+| `make final FINAL_FROM=5_2_route` | the final views from the routed database without the ECO round; by default they come from the ECO round (`5_3_eco`), which repairs slew, setup and hold on the routed database against its own extracted parasitics and routes again only the touched nets and their neighbours' |
 | `make report` | timing of the placed design in each mode |
 | `make check` | the layout check on the placed database, and the grid's feed points against the sign-off configuration |
 | `make scan_shift reset_x NETLIST=...` | the two gate-level simulations on any netlist |
