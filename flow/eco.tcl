@@ -27,13 +27,18 @@ source flow/eco_repair.tcl
 # test enables and one data net over the limit (79 to 104 pins at sign-off),
 # where global-route parasitics had read them under it. The test enables
 # switch for this repair, as at global route, since a held net is not
-# repaired.
+# repaired. Loads that are slow through the routed wire go behind a buffer
+# of their own before repair_design, which reads a net that it has changed
+# at its own estimate of the new wires: split after it, F7's ECO round found
+# one such net and left 11 to 22 SE pins of the store's clock gates over the
+# limit at sign-off; split before it, a session on the same database found
+# five, among them the net of the worst SE pin.
 set held [expr {$::env(PLACE_MODE) ne "shift"}]
 if {$held} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
+puts "eco: [split_slow_loads 320 10 $reports/5_3_eco_slew.rpt] nets split by location"
 repair_design -slew_margin 15 -cap_margin 10
-puts "eco: [split_slow_loads 5 $reports/5_3_eco_slew.rpt] nets split by location"
 if {$held} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -132,6 +137,8 @@ dict for {name net} $nets {
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
 global_route -end_incremental
+
+add_keepout_strips
 
 # flow/eco_route.tcl routes what this session left unrouted, in a session of
 # its own

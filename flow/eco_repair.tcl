@@ -103,11 +103,16 @@ proc repair_port_hold {margin rounds} {
 # Slew from the routed wires: repair_design buffers by its own estimate,
 # and a net whose far loads are slow only through the wire (run F7: SE pins of
 # the store's clock gates, 341 ps at the fast corner behind a BUFx24 with 89
-# loads) it leaves as it is. Each net's loads over the limit less the margin
-# go behind a new buffer at their centroid. Returns the number of buffers.
-proc split_slow_loads {margin_percent report} {
+# loads) it leaves as it is. On each net with a load over the limit, the
+# loads over the limit less the margin go behind a new buffer at their
+# centroid, so that the split leaves room under the limit. The limit is the
+# cells' Liberty limit (the SDC sets none); it is lowered by the margin for
+# the report and set back after it. Returns the number of buffers.
+proc split_slow_loads {limit margin_percent report} {
   set block [ord::get_db_block]
   set slow {}
+  set lowered [expr {$limit * (1.0 - $margin_percent / 100.0)}]
+  set_max_transition $lowered [current_design]
   foreach corner {slow fast} {
     report_check_types -max_slew -violators -corner $corner > $report
     set stream [open $report]
@@ -117,17 +122,19 @@ proc split_slow_loads {margin_percent report} {
       if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
         continue
       }
-      if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((VIOLATED|MET)\)$} $line -> pin limit slew slack]} {
+      if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((VIOLATED|MET)\)$} $line -> pin shown slew slack]} {
+        set_max_transition $limit [current_design]
         error "eco: unparsed line in the slew report: $line"
       }
-      if {$slew > $limit * (1.0 - $margin_percent / 100.0)} {
-        dict set slow $pin 1
+      if {$slew > $lowered && (![dict exists $slow $pin] || $slew > [dict get $slow $pin])} {
+        dict set slow $pin $slew
       }
     }
   }
-  # the margin applies to the loads of nets that miss the limit itself
+  set_max_transition $limit [current_design]
   set by_net {}
-  foreach pin [dict keys $slow] {
+  set over {}
+  dict for {pin slew} $slow {
     # a port or a driver's own slew is left to repair_design
     if {[string first / $pin] < 0} {
       continue
@@ -139,8 +146,17 @@ proc split_slow_loads {margin_percent report} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set net [$iterm getNet]
-    dict lappend by_net [$net getName] [list $iterm [get_pins $pin]]
+    set net_name [[$iterm getNet] getName]
+    dict lappend by_net $net_name [list $iterm [get_pins $pin]]
+    if {$slew > $limit} {
+      dict set over $net_name 1
+    }
+  }
+  # nets whose loads are all under the limit are left as they are
+  foreach net_name [dict keys $by_net] {
+    if {![dict exists $over $net_name]} {
+      dict unset by_net $net_name
+    }
   }
   set count 0
   dict for {net_name iterms} $by_net {
@@ -162,4 +178,77 @@ proc split_slow_loads {margin_percent report} {
     puts "eco: $n loads of $net_name behind eco_slew_$count at $location"
   }
   return $count
+}
+
+# The router puts a via on the M3 track next to the sensor keep-out, whose
+# M2 enclosure then stands 13 nm from the keep-out's M2 obstruction, where
+# the rule wants 18 (run F7: net8502 at x 116.993 um after routing and again
+# after its ECO round, with the net routed afresh; no other net used that
+# track). For the ECO round's routing, a strip of one M3 pitch along the
+# keep-out's west and east edges holds the router off that track: the nets
+# with M3 in a strip lose their wires, and the strips are taken out again
+# once the router has finished. Returns the strips as {x0 y0 x1 y1} in dbu.
+proc keepout_strips {} {
+  set layer [[ord::get_db_tech] findLayer M3]
+  set pitch [$layer getPitch]
+  lassign [lmap value [sensor_keepout] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  return [list [list [expr {$x0 - $pitch}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $pitch}] $y1]]
+}
+
+proc add_keepout_strips {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M3]
+  set strips [keepout_strips]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+          continue
+        }
+        foreach strip $strips {
+          lassign $strip sx0 sy0 sx1 sy1
+          if {[$shape xMin] < $sx1 && [$shape xMax] > $sx0 && [$shape yMin] < $sy1 && [$shape yMax] > $sy0} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach strip $strips {
+    odb::dbObstruction_create $block $layer {*}$strip
+  }
+  puts "eco: M3 strips beside the keep-out; [dict size $nets] nets with M3 in them routed again ([dict keys $nets])"
+}
+
+proc remove_keepout_strips {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M3]
+  set removed 0
+  foreach strip [keepout_strips] {
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $layer && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $strip} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+        break
+      }
+    }
+  }
+  if {$removed != [llength [keepout_strips]]} {
+    error "eco: $removed of [llength [keepout_strips]] M3 strips beside the keep-out found"
+  }
+  puts "eco: M3 strips beside the keep-out taken out"
 }

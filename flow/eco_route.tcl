@@ -2,6 +2,7 @@ source flow/setup.tcl
 load_design $build/5_3_eco_repaired.odb
 set block [ord::get_db_block]
 set_thread_count $::env(ROUTE_THREADS)
+source flow/eco_repair.tcl
 
 # The router can stop with DRT-1231, a pin without an access point, on a net
 # that the repair did not touch (run F7: store and log flip-flops, one or two
@@ -19,6 +20,7 @@ set route_cmd [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose
   -droute_end_iter $::env(ECO_END_ITER)]
 set failed [catch {tee -variable drt_log $route_cmd} err]
 if {!$failed} {
+  remove_keepout_strips
   write_db $build/5_3_eco.odb
   exit 0
 }
