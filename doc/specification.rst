@@ -673,7 +673,7 @@ After the tree is built, the port budgets are read again against the registers' 
 
 In shift, ``test_mode`` holds every ICG open by its test input, and OpenSTA then passes no clock edge through the ICG, which would leave the gated registers untimed in the flow. The flow therefore lets ``scan_en`` and ``test_mode`` switch when it repairs shift, which times the shift and capture paths together, while sign-off reads the shift SDC as written.
 
-Global routing repairs setup to a margin of 15 ps and slew to 10%, since detailed routing took setup and slew past what global-route parasitics had read (run F7: from +15.1 ps to -27.0 ps, and test-enable pins from under 290 ps to 348 ps). An ECO round on the routed database (``flow/eco.tcl`` with ``flow/eco_repair.tcl``) then repairs against the flow's own extraction at the slow and fast corners in the functional mode, in this order: slew, by ``repair_design`` with the test enables switching and, for a net whose far loads are slow through the wire alone, a buffer at the centroid of the loads over 95% of the limit; setup to 10 ps by sizing, threshold voltage and pin swaps only, since buffering on routed nets stops with RSZ-0074; hold to 5 ps; and hold on the paths from input ports to 5 ps plus the amount by which the port budgets' reference register is later than each corner's mean arrival. That register is the one nearest the mean at both corners together, and sign-off, which loads one corner a session, takes the one at that corner's mean, so that with two corners loaded a port's data leaves later, and its hold reads better, than at sign-off (run F7: 11.6 ps at the fast corner and 11.8 ps at the slow one for ``core_clk``; ``rd_ecc[31]`` read -4.7 ps in the flow and -14.5 ps at sign-off). That hold is mended by a delay cell, HB1xp67 to HB4xp67, ahead of the endpoint, the least that covers the miss within the endpoint's setup slack. Only the new and resized cells move in legalization. The nets of the changed cells, of every cell within 1 um of one and of the routed database's last router markers lose their wires, and the router runs in a session of its own, which make starts again when it stops on a pin without an access point (DRT-1231), after that pin's net has lost its wires too.
+Global routing repairs setup to a margin of 15 ps and slew to 10%, since detailed routing took setup and slew past what global-route parasitics had read (run F7: from +15.1 ps to -27.0 ps, and test-enable pins from under 290 ps to 348 ps). An ECO round on the routed database (``flow/eco.tcl`` with ``flow/eco_repair.tcl``) then repairs against the flow's own extraction at the slow and fast corners in the functional mode, in this order: slew, first, on each net with a load over the limit on the routed wires, by a buffer at the centroid of its loads over 90% of the limit, and then by ``repair_design`` with the test enables switching (in that order, since ``repair_design`` reads a net that it has changed at its own estimate of the new wires: in F7's ECO round the split came second, found one net and left 11 to 22 test-enable pins over the limit at sign-off); setup to 10 ps by sizing, threshold voltage and pin swaps only, since buffering on routed nets stops with RSZ-0074; hold to 5 ps; and hold on the paths from input ports to 5 ps plus the amount by which the port budgets' reference register is later than each corner's mean arrival. That register is the one nearest the mean at both corners together, and sign-off, which loads one corner a session, takes the one at that corner's mean, so that with two corners loaded a port's data leaves later, and its hold reads better, than at sign-off (run F7: 11.6 ps at the fast corner and 11.8 ps at the slow one for ``core_clk``; ``rd_ecc[31]`` read -4.7 ps in the flow and -14.5 ps at sign-off). That hold is mended by a delay cell, HB1xp67 to HB4xp67, ahead of the endpoint, the least that covers the miss within the endpoint's setup slack. Only the new and resized cells move in legalization. The nets of the changed cells, of every cell within 1 um of one and of the routed database's last router markers lose their wires, and the router runs in a session of its own, which make starts again when it stops on a pin without an access point (DRT-1231), after that pin's net has lost its wires too. While the ECO round routes, a strip of one M3 pitch along the sensor keep-out's west and east edges is blocked as well, and taken out after routing: the router otherwise puts a via on the M3 track next to the keep-out whose M2 enclosure stands 13 nm from the keep-out's M2 obstruction (run F7: net8502, after routing and again after the ECO round had routed it afresh); with the strips, F7's second ECO round routed to no marker). Nets that ``repair_design`` itself makes in the round are still read at its estimate: in F7's second ECO round one such net of 49 test-enable loads reached 0.3262 ns at sign-off.
 
 Sizes and margins
 -----------------

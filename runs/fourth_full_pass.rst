@@ -135,3 +135,39 @@ The project's own checks after the command passed on the final database and netl
 After the sign-off run, a session of the flow on F7's routed database and parasitics ran the split by location before ``repair_design``, with the test enables switching and a margin of 10% (a probe, not a stage of the flow): it put the slow loads of five nets behind buffers of their own (net14402 with 23 loads, which carries ``u_store.gen_row[12].u_residual_gate.u_icg_clone1/SE``, the worst pin above; net9754 with 32; net14410 with 13; net14625 with 28; net14399 with 8), and ``repair_design`` then buffered 31 nets more. The order has not been changed in the flow, routed or signed off.
 
 The record was renewed from this final database by two runs of a part: ``signoff run --only slack,power,routing --record`` (``build/signoff/record``, 25 minutes; slack and power passed, routing open on the one marker) wrote setup slack, hold slack, power, wire length and period, and ``--only constrained --record`` (``build/signoff/record2``, 40 minutes; constrained passed) wrote the count of timed endpoints, 94,065. The other figures in ``runs/signoff.csv`` were within 2% in the whole run and were left as recorded.
+
+The ECO round with the split first and strips beside the keep-out
+-----------------------------------------------------------------
+
+Two changes went into the round after the run above (commit a686670). The split by location now runs before ``repair_design``, on the routed wires, and it reads every load over 90% of the limit on each net that has one over the limit (the limit lowered by the margin for the report, then set back), so that the new buffer takes the slow loads with room to spare. And while the round routes, a strip of one M3 pitch along the keep-out's west and east edges is blocked and taken out again once the router has finished. In F7's routed database and again after its ECO round, net8502 ran on the M3 track next to the keep-out (x 116.973 um, from y 34.605 to 50.364 um) and came down to M2 at its south end, where the via's M2 enclosure ends at x 116.987 um, 13 nm from the keep-out's M2 obstruction at 117.000 um against a spacing of 18 nm. A search of every net's M3 in the strips on the ECO database found net8502 alone. The strip's procedures were run once on that database in a session of their own: two obstructions added and taken out again, and a second removal stopped with an error, as it should.
+
+The round ran (``make eco``) from 08:00 on F7's routed database, alone on the machine. In 300 seconds: five nets were split on the routed wires, with 28 loads of net14402, 36 of net9754, 26 of net14410, 36 of net14625 and 41 of net14399 behind a BUFx12f each; ``repair_design`` inserted 39 buffers in 30 nets; sizing took setup from -26.95 to +10.1 ps (43 cells resized, 3 pin swaps); ``repair_timing -hold`` inserted 11 delay cells; the port paths took 50 delay cells, and the same 12 endpoints of ``u_keys.hold_data`` were left 0.4 to 5.2 ps short of their widened margin. After the round: setup +9.7 ps, hold +5.1 ps. 135 cells were new or resized, and with 2,628 neighbours and the marker's net, 5,172 nets lost their wires; no other net had M3 in the strips.
+
+The router ran in four sessions, 10,328 seconds in all. The first two stopped with DRT-1231 on the same three pins as before (``u_store.gen_row[32].residual_row[52]`` and ``u_store.gen_row[4].residual_row[45]``, D; ``u_event_log.timestamp[19]``, SE). The third went from 15,042 markers after its first pass to 1,248, and then stopped in its third pass with DRT-1231 on ``u_store.gen_row[22].syndrome_row[0]`` (SI), a pin that had not stopped any earlier run. The fourth session went from 15,045 markers to 1,250, 610, 8, 5, 5 and then none after its seventh pass, in 59 minutes, and wrote ``5_3_eco.odb`` with the strips taken out. The router peaked at 31.0 GB at ten threads.
+
+``make signoff`` then wrote fill, the final database, DEF and netlist from the ECO database in 20 seconds and the GDS in 18, and the routed picture (``runs/routed.png``) is of this final database. The whole sign-off run (``build/signoff/full``, eight jobs, from 11:03, 50 minutes) read::
+
+   SIGNOFF FAIL: 26 passed; failed: routing; open: electrical, sdc
+
+   PASS  lock, placement, size, design, structure, grid, equiv, crossings (9 of 9), bench, lvs,
+         coverage, parasitics, macros, corners, slack (54 of 54), power, ir, rtl, gatesim (22 of
+         22, the BIST runs among them), drc, mutants, exceptions, clocks, constrained, goals,
+         record (20 of 20)
+   FAIL  routing     6 of 7: no router marker, no open, no short; the pending row of the
+                     marker beside the keep-out had nothing under it      (before: 1 marker)
+   OPEN  electrical  slew: 8 pins over 0.32 ns at SS, none at TT, 18 at FF, up to 0.3262 ns,
+                     SE pins of the syndrome store's split clock gates, all on net14690
+                                      (before: 12 at SS, 11 at TT, 22 at FF, up to 0.3375 ns)
+   OPEN  sdc         the locked limits' rows, as before
+
+   slack             setup +13.3 ps at SS in func and bist, +101.2 at TT, +133.4 at FF
+                     hold +16.9 ps at SS, +9.2 at TT, +1.2 at FF in func, +0.8 in bist,
+                     +0.4 in shift
+
+Power 48.18 mW (clock 7.27 mW, macros 18.32 mW), static drop VDD 1.09% and VSS 1.29%, cell area 12,021 um2, 701,175 um of wire and 871,973 vias, 73,428 cells placed, utilization 53.3% by sign-off's count, clock skew 45.0 ps, port skew 26.5 ps, clock latency 283 ps at SS, worst clock-pin slew 52.5 ps. The record held: every figure of ``runs/signoff.csv`` within its tolerance, so it was not renewed.
+
+Routing is clean: the strips kept net8502 off the track next to the keep-out (it now runs on M3 at x 116.865 um past the keep-out and moves to the track at 116.973 um only above its north edge), and the router's own check and sign-off's find no marker. The routing row in ``signoff/pending``, which failed only because nothing was left under it, is removed.
+
+The slew misses left are all on one net: net14690, 49 SE pins of the syndrome store's clock gates behind ``wire14691``, a buffer that this round's ``repair_design`` inserted (it is in neither the routed nor the global-route database). The split ran first and left that net alone, since no load of it was over the limit on the routed wires; ``repair_design`` then buffered it by its own estimate of the new wire, within its 15% margin, and the routed wire took the far pins to 0.3262 ns. The split has thus done what it was for (the residual store's gates, which carried the worst pins before, are all under the limit now, and no pin at TT is over), and the miss has moved to the one kind of net that it cannot see: a net that ``repair_design`` makes in the same session. Reading the repaired nets again after an incremental global route, and splitting those too, would reach it; that needs another ECO round and has not been run. Hold at FF in shift is +0.4 ps (+0.9 ps after the first round), met with little room: the round repairs hold in func only.
+
+The project's own checks after the command passed on the final database and netlist: the layout check (utilization 54.3% by the project's count, SLVT 391 of 73,428 cells, chains traced), the scan shift simulation (16 chains, 14,352 flip-flops) and the reset simulation (the eight control outputs known from 70.25 ns to 370.25 ns after a 50 ns reset).

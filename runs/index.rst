@@ -259,6 +259,24 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - routing 1 marker, drc 0, lvs 0; slack failed only on its two pending rows, which nothing failed under
      - cell area 12,022 um2, 701,092 um of wire, 48.18 mW
      - :doc:`fourth_full_pass`
+   * - F7, second ECO round: slow loads split on the routed wires before ``repair_design``, M3 strips beside the keep-out while routing (commit a686670)
+     - ECO database, routed in four router sessions (three stopped on DRT-1231)
+     - own extraction -26.95, +9.7 after the round
+     -
+     - -4.74, +5.1 after 11 delay cells and 50 on port paths
+     - 0
+     - 15,045 markers after the first pass of the fourth session, 1,250, 610, 8, 5, 5, then none after the seventh; 2.9 hours in all
+     - 135 cells new or resized, 5,172 nets routed again
+     - :doc:`fourth_full_pass`
+   * - F7 after its second ECO round, whole sign-off run (``make signoff``)
+     - sign-off: FAIL (routing, only on its pending row), open on electrical and sdc, 26 checks passed
+     - setup +13.3 (SS)
+     - 0
+     - +0.4 (FF, shift)
+     - 0
+     - routing, drc and lvs clean; electrical 8 to 18 test-enable pins up to 0.3262 ns on one net
+     - cell area 12,021 um2, 701,175 um of wire, 48.18 mW
+     - :doc:`fourth_full_pass`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 
