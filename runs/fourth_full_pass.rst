@@ -166,8 +166,10 @@ The router ran in four sessions, 10,328 seconds in all. The first two stopped wi
 
 Power 48.18 mW (clock 7.27 mW, macros 18.32 mW), static drop VDD 1.09% and VSS 1.29%, cell area 12,021 um2, 701,175 um of wire and 871,973 vias, 73,428 cells placed, utilization 53.3% by sign-off's count, clock skew 45.0 ps, port skew 26.5 ps, clock latency 283 ps at SS, worst clock-pin slew 52.5 ps. The record held: every figure of ``runs/signoff.csv`` within its tolerance, so it was not renewed.
 
-Routing is clean: the strips kept net8502 off the track next to the keep-out (it now runs on M3 at x 116.865 um past the keep-out and moves to the track at 116.973 um only above its north edge), and the router's own check and sign-off's find no marker. The routing row in ``signoff/pending``, which failed only because nothing was left under it, is removed.
+Routing is clean: the strips kept net8502 off the track next to the keep-out (it now runs on M3 at x 116.865 um past the keep-out and moves to the track at 116.973 um only above its north edge), and the router's own check and sign-off's find no marker. The routing row in ``signoff/pending``, which failed only because nothing was left under it, is removed. A run of part of the command with the row removed and the electrical row rewritten (``signoff run --only routing,electrical``, ``build/signoff/pending_check``, 17 minutes) read routing PASS (6 of 6) and electrical OPEN on that row, so that the whole run's verdict now turns on electrical and sdc, both open.
 
 The slew misses left are all on one net: net14690, 49 SE pins of the syndrome store's clock gates behind ``wire14691``, a buffer that this round's ``repair_design`` inserted (it is in neither the routed nor the global-route database). The split ran first and left that net alone, since no load of it was over the limit on the routed wires; ``repair_design`` then buffered it by its own estimate of the new wire, within its 15% margin, and the routed wire took the far pins to 0.3262 ns. The split has thus done what it was for (the residual store's gates, which carried the worst pins before, are all under the limit now, and no pin at TT is over), and the miss has moved to the one kind of net that it cannot see: a net that ``repair_design`` makes in the same session. Reading the repaired nets again after an incremental global route, and splitting those too, would reach it; that needs another ECO round and has not been run. Hold at FF in shift is +0.4 ps (+0.9 ps after the first round), met with little room: the round repairs hold in func only.
 
 The project's own checks after the command passed on the final database and netlist: the layout check (utilization 54.3% by the project's count, SLVT 391 of 73,428 cells, chains traced), the scan shift simulation (16 chains, 14,352 flip-flops) and the reset simulation (the eight control outputs known from 70.25 ns to 370.25 ns after a 50 ns reset).
+
+After the sign-off run, the flow's own extraction of the ECO database (``flow/extract.tcl`` on ``5_3_eco.odb``, one minute) and a session on it at both corners with the test enables switching (a probe, not a stage of the flow) read the same slew misses as sign-off: 8 pins at SS and 18 at FF, the worst ``u_store.gen_row[44].u_syndrome_gate.u_icg_clone4/SE`` at 326.17 ps. The split by location, run there, put 18 loads of net14690 and 15 of net14691 behind buffers of their own. A second repair pass on the ECO database, extracted afresh, would thus reach the last misses; it has not been put in the flow, routed or signed off.
