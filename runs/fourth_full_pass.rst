@@ -168,7 +168,7 @@ Power 48.18 mW (clock 7.27 mW, macros 18.32 mW), static drop VDD 1.09% and VSS 1
 
 Routing is clean: the strips kept net8502 off the track next to the keep-out (it now runs on M3 at x 116.865 um past the keep-out and moves to the track at 116.973 um only above its north edge), and the router's own check and sign-off's find no marker. The routing row in ``signoff/pending``, which failed only because nothing was left under it, is removed. A run of part of the command with the row removed and the electrical row rewritten (``signoff run --only routing,electrical``, ``build/signoff/pending_check``, 17 minutes) read routing PASS (6 of 6) and electrical OPEN on that row, so that the whole run's verdict now turns on electrical and sdc, both open.
 
-The slew misses left are all on one net: net14690, 49 SE pins of the syndrome store's clock gates behind ``wire14691``, a buffer that this round's ``repair_design`` inserted (it is in neither the routed nor the global-route database). The split ran first and left that net alone, since no load of it was over the limit on the routed wires; ``repair_design`` then buffered it by its own estimate of the new wire, within its 15% margin, and the routed wire took the far pins to 0.3262 ns. The split has thus done what it was for (the residual store's gates, which carried the worst pins before, are all under the limit now, and no pin at TT is over), and the miss has moved to the one kind of net that it cannot see: a net that ``repair_design`` makes in the same session. Reading the repaired nets again after an incremental global route, and splitting those too, would reach it; that needs another ECO round and has not been run. Hold at FF in shift is +0.4 ps (+0.9 ps after the first round), met with little room: the round repairs hold in func only.
+The slew misses left are all on one net: net14690, 49 SE pins of the syndrome store's clock gates behind ``wire14691``, a buffer that this round's ``repair_design`` inserted (it is in neither the routed nor the global-route database). ``repair_design`` inserted it after the split, by its own estimate of the new wire and within its 15% margin, and the routed wire took the far pins to 0.3262 ns. Which of the test-enable nets it was put on, and whether the split had moved some of that net's loads first, was not read. The split has thus done what it was for (the residual store's gates, which carried the worst pins before, are all under the limit now, and no pin at TT is over), and the miss has moved to the one kind of net that it cannot see: a net that ``repair_design`` makes in the same session. A second split on the ECO database, extracted afresh, would reach it (see the probe below); that needs another round of routing and has not been run. Hold at FF in shift is +0.4 ps (+0.9 ps after the first round), met with little room: the round repairs hold in func only.
 
 The project's own checks after the command passed on the final database and netlist: the layout check (utilization 54.3% by the project's count, SLVT 391 of 73,428 cells, chains traced), the scan shift simulation (16 chains, 14,352 flip-flops) and the reset simulation (the eight control outputs known from 70.25 ns to 370.25 ns after a 50 ns reset).
 
