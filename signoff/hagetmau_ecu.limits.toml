@@ -38,7 +38,6 @@ uncertainty_ns = [0.008, 0.030]
 
 [[timing.port]]
 name = "rd_*"
-modes = ["func", "bist"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
@@ -46,14 +45,12 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "pad_*"
-modes = ["func", "bist"]
 input_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "key_*"
-modes = ["func", "bist"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
@@ -61,7 +58,6 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "line_*"
-modes = ["func", "bist"]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -82,17 +78,19 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_pct = [0.0, 20.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_pct = [0.0, 20.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["core_rst_n", "ring_rst_n"]
+driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "core_clk"
@@ -116,3 +114,7 @@ max = 9
 figure = "corrected_line_rate"
 value = "bench_corrected_line_cycles * bench_trial_engines / 64"
 max = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 33660
