@@ -112,7 +112,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place $(BUILD)/3_pdn.odb
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/scan_stitch.tcl flow/scan_tree.tcl flow/icg_clone.tcl flow/hold.tcl flow/cts.tcl flow/repair.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/scan_stitch.tcl flow/scan_tree.tcl flow/icg_clone.tcl flow/test_tree.tcl flow/hold.tcl flow/cts.tcl flow/repair.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
 $(BUILD)/5_cts.odb: $(STAMPS)/cts $(BUILD)/4_place.odb
 	$(call run,5_cts,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/cts.tcl)
 	@previous=$(BUILD)/5_cts_tree.odb; \
@@ -133,7 +133,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt $(BUILD)/5_cts.odb
 	$(call run,5_1_grt,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/grt.tcl)
 
 $(STAMPS)/route: FORCE
-	$(call stamp,flow/setup.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER))
+	$(call stamp,flow/setup.tcl flow/keepout.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER))
 $(BUILD)/5_2_route.odb: $(STAMPS)/route $(BUILD)/5_1_grt.odb
 	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
 
@@ -146,7 +146,7 @@ $(BUILD)/5_2_route.spef: $(STAMPS)/extract $(BUILD)/5_2_route.odb
 	$(call run,5_2_extract,EXTRACT_IN=$(BUILD)/5_2_route.odb EXTRACT_OUT=$@ $(OPENROAD) flow/extract.tcl)
 
 $(STAMPS)/eco: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/hold.tcl flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(REPAIR_CORNERS) $(ROUTE_THREADS) $(ECO_END_ITER))
+	$(call stamp,flow/setup.tcl flow/modes.tcl flow/hold.tcl flow/eco.tcl flow/eco_repair.tcl flow/keepout.tcl flow/eco_route.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(REPAIR_CORNERS) $(ROUTE_THREADS) $(ECO_END_ITER))
 # the router runs again, up to six times in all, while it ends with code 3
 # (a pin without an access point, whose net has lost its wires)
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef

@@ -590,6 +590,64 @@ Power grid
 
 Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 followpins, M2 straps over the rails, M5 and M6 straps, sparse M7 straps, and dense M8 and M9 meshes under the bumps. In the lower-east quadrant M7 is a full strap layer, because VSS there is fed from bumps about 70 um away. Macros join the grid through M5 straps over their M4 pins. Each bump feeds the M9 straps of its net under its 16 um pad, and these points are the grid's sources in sign-off.
 
+Every layer of the grid carries VDD and VSS straps side by side. The pitch below is that of one net's straps, and the last column gives the distance from a VDD strap to the VSS strap beside it. M3 and M4 carry no straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - VDD to VSS (um)
+     - extent
+   * - M1
+     - horizontal
+     - 0.018
+     - 0.54
+     - 0.27
+     - followpins on the rails of every row
+   * - M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - 0.27
+     - over the M1 rails
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+     - 0.192
+     - the core, and a set of its own over the M4 pins of each macro
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 0.384
+     - the core
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4 in the lower-east quadrant, 10.8 elsewhere
+     - 2.7
+     - the core, with one pair in two removed outside that quadrant
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - 2.7
+     - the core
+   * - M9
+     - vertical
+     - 1.6
+     - 5.4
+     - 2.7
+     - the core, with the pieces under each pad as the supply pins
+
+No layer has metal in the 16 um square under the sensor's bump, and M1 to M5 none in the keep-out. A pad covers three M9 straps of its net, or two where the strap grid falls across its edge (VSS at x = 27, VDD at x = 127), so VDD has 17 supply pins and VSS 13. Sign-off feeds each of them at four points, 4 um apart along the strap.
+
+The margin follows from the drop that sign-off measured, which grows in proportion to the power. The whole sign-off run of run F7 after its second ECO round (flow of commit a686670), at the sustained run's 48.18 mW with 18.32 mW in the macros, found a worst static drop of 6.87 mV on VDD (1.09%) and 8.13 mV on VSS (1.29%), against the 15.1 mV of `IR drop`_. VSS keeps 7.0 mV, so the grid meets the limit up to 15.1 / 8.13 = 1.86 times that power, about 90 mW with the same spread. At 1.25 times the workload's power, the specification's own terms, VSS reaches 1.61% against 3%. Both worst points lie in the north band above the top row of bumps, beside the hold regfiles (VDD at ``u_hold_6``, VSS at 82.1, 149.6 um). Beside the keep-out, where M7 is laid in full, VSS reaches 6.8 mV. These figures rest on the assumed macro power and the macros' typical-only Liberty, and are estimates in that respect.
+
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 
@@ -672,6 +730,10 @@ Both trees are built by the flow's clock stage from the following plan.
 After the tree is built, the port budgets are read again against the registers' mean arrival, and setup and hold are repaired at the slow and fast corners together, in every mode, the functional mode first and last. Hold is repaired with a margin of 5 ps. The 5% early and late derates apply to the clock path below the point where two registers' branches part, some 250 ps between leaves far apart, so every input at its zero minimum delay, and every chain link between registers on distant branches, needs hold delay at the fast corner. The chains are therefore stitched again in the tree's order once it is built (`Scan chains`_), and hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which are barred for every other step. In run F1, with chains in placement order and buffers only, hold repair took about 17,000 buffers; in run F3, with both changes, it took 1,294 delay cells. The repair sessions estimate the clock wires at M5, as the tree stage does, so that they repair against the skews that the tree was balanced for.
 
 In shift, ``test_mode`` holds every ICG open by its test input, and OpenSTA then passes no clock edge through the ICG, which would leave the gated registers untimed in the flow. The flow therefore lets ``scan_en`` and ``test_mode`` switch when it repairs shift, which times the shift and capture paths together, while sign-off reads the shift SDC as written.
+
+``scan_en`` reaches the SE pin of every scan flip-flop (14,352), and ``scan_en`` or ``test_mode``, through one OR gate, the SE pin of every clock gate (1,112 after the split). Both nets are built as buffer trees by place before the clock tree (``flow/test_tree.tcl``), in place of the buffers that placement's repair put in. The loads are halved at the median of the longer side until each group holds at most 16 loads within 24 um (x plus y), and each group gets a BUFx4 at its centre. The leaf buffers are grouped again, at most 8 within 70 um under a BUFx8, and then at most 8 under a BUFx12f, up to one buffer at the top, which the port buffer (BUFx4) or the OR gate drives. The trees' nets and buffers are marked dont_touch, so that no later repair rebuilds them from its own estimate of the wires. Before, ``repair_design`` buffered these nets in every stage and again in the ECO round, whose last buffer drove 49 clock gates at 0.326 ns after routing, against the limit of 0.32 ns (run F7). With leaf groups this small, the worst test-enable pin read 141.6 ps at placement parasitics in shift at the slow corner, at the top buffer's input, and every leaf stayed under 150 ps, so routing can lengthen the wires by half again without coming near the limit.
+
+Hold at global route and in the ECO round is repaired in the functional mode with ``scan_en``, ``test_mode`` and the BIST select free, so that the shift and march test paths get the same 5 ps margin as the functional ones. With them held by case analysis, run F7 reached sign-off with hold at the fast corner of 0.4 ps in shift and 0.8 ps in bist, against 1.2 ps in func.
 
 Global routing repairs setup to a margin of 15 ps and slew to 10%, since detailed routing took setup and slew past what global-route parasitics had read (run F7: from +15.1 ps to -27.0 ps, and test-enable pins from under 290 ps to 348 ps). An ECO round on the routed database (``flow/eco.tcl`` with ``flow/eco_repair.tcl``) then repairs against the flow's own extraction at the slow and fast corners in the functional mode, in this order: slew, first, on each net with a load over the limit on the routed wires, by a buffer at the centroid of its loads over 90% of the limit, and then by ``repair_design`` with the test enables switching (in that order, since ``repair_design`` reads a net that it has changed at its own estimate of the new wires: in F7's ECO round the split came second, found one net and left 11 to 22 test-enable pins over the limit at sign-off); setup to 10 ps by sizing, threshold voltage and pin swaps only, since buffering on routed nets stops with RSZ-0074; hold to 5 ps; and hold on the paths from input ports to 5 ps plus the amount by which the port budgets' reference register is later than each corner's mean arrival. That register is the one nearest the mean at both corners together, and sign-off, which loads one corner a session, takes the one at that corner's mean, so that with two corners loaded a port's data leaves later, and its hold reads better, than at sign-off (run F7: 11.6 ps at the fast corner and 11.8 ps at the slow one for ``core_clk``; ``rd_ecc[31]`` read -4.7 ps in the flow and -14.5 ps at sign-off). That hold is mended by a delay cell, HB1xp67 to HB4xp67, ahead of the endpoint, the least that covers the miss within the endpoint's setup slack. Only the new and resized cells move in legalization. The nets of the changed cells, of every cell within 1 um of one and of the routed database's last router markers lose their wires, and the router runs in a session of its own, which make starts again when it stops on a pin without an access point (DRT-1231), after that pin's net has lost its wires too. While the ECO round routes, a strip of one M3 pitch along the sensor keep-out's west and east edges is blocked as well, and taken out after routing: the router otherwise puts a via on the M3 track next to the keep-out whose M2 enclosure stands 13 nm from the keep-out's M2 obstruction (run F7: net8502, after routing and again after the ECO round had routed it afresh); with the strips, F7's second ECO round routed to no marker). Nets that ``repair_design`` itself makes in the round are still read at its estimate: in F7's second ECO round one such net of 49 test-enable loads reached 0.3262 ns at sign-off.
 

@@ -39,6 +39,32 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 # 72.0 ps, and 8 a gate (ICGx5) 8 up to 65.8 ps, all on groups over 60 um.
 source flow/icg_clone.tcl
 clone_clock_gates 8 45.0 ICGx5_ASAP7_75t_$primary_vt 4.0
+
+# Leaf groups of 16 loads within 24 um keep each leaf net short enough that
+# routing can't take its slew near the limit, and the trees are in place
+# before the clock tree, so that the clock buffers are legalized around them.
+source flow/test_tree.tcl
+set test_levels [list \
+  [list BUFx4_ASAP7_75t_$primary_vt 16 24] \
+  [list BUFx8_ASAP7_75t_$primary_vt 8 70] \
+  [list BUFx12f_ASAP7_75t_$primary_vt 8 400] \
+  [list BUFx12f_ASAP7_75t_$primary_vt 8 400] \
+  [list BUFx12f_ASAP7_75t_$primary_vt 8 400] \
+  [list BUFx12f_ASAP7_75t_$primary_vt 8 400]]
+foreach port {scan_en test_mode} {
+  set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  $port_buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
+  set loads [build_test_tree $port [[$port_buffer findITerm Y] getNet] $test_levels]
+}
+if {[llength $loads] != 1} {
+  error "test_mode drives [llength $loads] pins, not the test enable gate alone"
+}
+set enable_gate [[lindex $loads 0] getInst]
+foreach iterm [$enable_gate getITerms] {
+  if {[$iterm isOutputSignal]} {
+    build_test_tree test_enable [$iterm getNet] $test_levels
+  }
+}
 detailed_placement
 set_cts_config -skip_nets {*gated_clk*}
 

@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 source flow/eco_repair.tcl
+source flow/keepout.tcl
 
 # Slew first, since its buffers add delay. The routed wires took run F7's
 # test enables and one data net over the limit (79 to 104 pins at sign-off),
@@ -49,8 +50,16 @@ if {$held} {
 # the global routes of a routed net).
 repair_timing -setup -setup_margin 10 -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# Hold in every mode, with the test inputs and the bist select free as at
+# global route (flow/hold.tcl), ports included
+lassign [bist_select] select_pin select_bist_value
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_hold 5 5
 repair_port_hold 5 3
+report_worst_slack -min
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis [expr {!$select_bist_value}] $select_pin
 report_worst_slack -max
 report_worst_slack -min
 
@@ -84,38 +93,6 @@ foreach inst $changed {
     }
   }
 }
-# The router finds no access point on some pins of cells beside the changed
-# ones and stops (DRT-1231): in run F7, on four store and log flip-flops, one
-# at a time, 17 minutes a try. The nets of every cell within 1 um of a changed
-# cell lose their wires as well.
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
-    [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-  foreach b $boxes {
-    lassign $b bx0 by0 bx1 by1
-    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] $net
-        }
-      }
-      break
-    }
-  }
-}
-puts "eco: $neighbours cells within 1 um of a changed cell"
 # nets with router markers left after detailed routing are routed afresh
 # (run F7: one M2 spacing marker between net8502 and the keep-out's routing
 # obstruction, which twenty passes had not removed)

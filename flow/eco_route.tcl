@@ -3,6 +3,7 @@ load_design $build/5_3_eco_repaired.odb
 set block [ord::get_db_block]
 set_thread_count $::env(ROUTE_THREADS)
 source flow/eco_repair.tcl
+source flow/keepout.tcl
 
 # The router can stop with DRT-1231, a pin without an access point, on a net
 # that the repair did not touch (run F7: store and log flip-flops, one or two
@@ -16,6 +17,24 @@ source flow/eco_repair.tcl
 # was given the literal path "$reports/5_3_eco_drc.rpt")
 # ECO_END_ITER ends the router after that pass: run F7's ECO router reached
 # its last marker in its fifth pass and then ran 26 more without a change.
+# with nothing left unrouted the router has no work, and a pass over the
+# whole die would cost twenty minutes
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets to route"
+if {$unrouted == 0} {
+  remove_keepout_strips
+  write_db $build/5_3_eco.odb
+  exit 0
+}
+
 set route_cmd [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ECO_END_ITER)]
 set failed [catch {tee -variable drt_log $route_cmd} err]

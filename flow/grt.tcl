@@ -59,7 +59,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
-  repair_hold 5 40
+  repair_hold_every_mode 5 40
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_$round.rpt
 }

@@ -2,6 +2,11 @@ source flow/setup.tcl
 load_design $build/5_1_grt.odb
 set_thread_count $::env(ROUTE_THREADS)
 
+# the M3 strips beside the keep-out, as in the ECO round: run F7's main
+# routing kept its one marker there through its last fourteen passes
+source flow/keepout.tcl
+add_keepout_strips
+
 # markers are written after every pass, so that a run that does not converge
 # still shows where they are
 # ROUTE_END_ITER, when set, ends routing after that many passes, markers
@@ -14,4 +19,5 @@ detailed_route \
   -verbose 1 \
   {*}$end_iter
 
+remove_keepout_strips
 write_db $build/5_2_route.odb
