@@ -226,3 +226,7 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # scan shift and reset simulations of a gate-level netlist
 include checks/sims.mk
+
+# placement picture by unit, and the hand-off views
+include flow/unit_picture.mk
+include flow/handoff.mk
