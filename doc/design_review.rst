@@ -1,7 +1,7 @@
 Hagetmau-ECU design review
 ==========================
 
-Each row is a fault that was shown with a concrete case against the specification, with its fix and the test that covers it. R1 to R11 were found in the specification before any design work, and S1 to S5 in the changes that followed. Every fix is in the Hagetmau-ECU specification and, where it shows at the ports, in the Hagetmau-ECU interface.
+Each row is a fault that was shown with a concrete case against the specification, with its fix and the test that covers it. R1 to R11 were found in the specification before any design work, and S1 to S7 in the changes that followed. Every fix is in the Hagetmau-ECU specification and, where it shows at the ports, in the Hagetmau-ECU interface.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,13 @@ Each row is a fault that was shown with a concrete case against the specificatio
      - A core reset shorter than the synchronizer path clears the core half of a handshake but not the ring half, and the core repeats the last ring request after the reset.
      - Level (four-phase) handshakes, cleared by either reset, and a minimum of 50 ns for both resets.
      - ``resets`` (each cycle of a handshake at 50 ns)
+   * - S6
+     - low
+     - With N = 4 and a line alone needing trials (beat 1 in cycle 0, bank idle, t = 10), its select registers in 28 and its beats leave in 31 and 32. A clean line with beat 1 in 24 has its verdict in 30, but the output stage is reading the corrected line's second half, so it is released in 31 and its first beat leaves in 33, which is c+9 with c = 24. The corrected line was no longer held at c+8, so the stated rule promised c+8.
+     - The rule is stated exactly. A clean line leaves in c+8, or two cycles after the first output beat of the line before it if that is later, which stays within the bound of 9. The testbench checks every clean line against it.
+     - ``latency`` (clean lines 20 to 32 cycles behind an isolated correction, c+9 at 24), exit cycle of every clean line in every run
+   * - S7
+     - low
+     - The log's drop rule was stated at an event's arrival, but the count is checked as the event leaves the six-entry queue. With 127 entries held, a PARITY_DEVICE verdict and a CORRECTED result that arrive in the same cycle give one entry and set overflow, where the rule dropped neither. With 128 entries held, an event that arrives as a pending LOG_DATA_HI read frees an entry is written, where the rule dropped it.
+     - The rule is restated. An event is dropped when the queue is full as it arrives, or when the log holds 128 entries as it leaves the queue. The interface gives the cycles in which an event enters and leaves the queue, and the testbench models the queue.
+     - ``ring_log`` (two events together at 127 entries, stray pads every cycle around a LOG_DATA_HI read as the log fills), the log model in each run that reads the log

@@ -284,7 +284,7 @@ Output port
 
 Lines leave in the order in which they arrived, as two beats in consecutive cycles, beat 1 with ``line_last`` high. ``line_corrected`` and ``line_poison`` hold the same value on both beats of a line and are low when ``line_valid`` is low. ``line_data`` is zero when ``line_valid`` is low. The decrypt stage cannot stall the output.
 
-A clean line whose beat 1 is at the pins in cycle c leaves with beat 0 at the pins in cycle c+8, if no earlier line is still waiting to leave. A line that needs trials leaves after them, and the trial bank completes one corrected line every 64/N cycles with N trial engines, which is every 16 cycles with the four engines of this block. Lines behind a corrected line wait for it, since the order is kept.
+A clean line whose beat 1 is at the pins in cycle c leaves with beat 0 at the pins in cycle c+8, or two cycles after the first output beat of the line before it if that is later. A clean line right behind a corrected line whose first beat left in cycle c+7 therefore leaves in c+9. A line that needs trials leaves after them, and the trial bank completes one corrected line every 64/N cycles with N trial engines, which is every 16 cycles with the four engines of this block. Lines behind a corrected line wait for it, since the order is kept.
 
 Register ring
 -------------
@@ -428,7 +428,7 @@ The log holds up to 128 events of 64 bits in arrival order, in the ``u_log`` mem
    * - 44:32
      - zero
    * - 31:0
-     - time stamp: the count of core cycles since the core reset, wrapping at 2^32, taken when the event enters the log, so stamps never decrease from one entry to the next
+     - time stamp: the count of core cycles since the core reset, wrapping at 2^32, taken when the event leaves the queue for the memory, so stamps never decrease from one entry to the next
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +454,7 @@ The log holds up to 128 events of 64 bits in arrival order, in the ``u_log`` mem
    * - 9
      - OVERFLOW
 
-Events pass through a queue of six entries ahead of the memory. An event that arrives while the log holds 128 entries, or while the queue is full, is dropped and sets overflow. The queue fills only when events arrive in most cycles, as stray pads can. Events that arise in the same cycle are written in a free order, and the log writes take precedence over ring reads of the log, which then wait.
+Events pass through a queue of six entries ahead of the memory, which takes one event a cycle. An event enters the queue two cycles after its stray pad or dropped beat 0 is at the pins, seven cycles after beat 1 of the line whose verdict it reports, and, for the outcome of a trial, two cycles before the line's first output beat, or earlier if the line waited for the line before it to leave. It leaves the queue in the next cycle, or later behind other events, and its time stamp is the count of that cycle, which is zero in the cycle before ``key_ready`` first rises after the core reset. An event is dropped, and sets overflow, when the queue is full as it enters or when the log holds 128 entries as it leaves the queue. Two events that enter together while 127 entries are held therefore give one entry and set overflow. An event that enters while 128 entries are held is written if a read of LOG_DATA_HI frees an entry before it leaves. The read frees its entry in a cycle between the arrival of its request and its reply, which the ports do not show. The queue fills only when events arrive in most cycles, as stray pads can. Events that arise in the same cycle are written in a free order, and the log writes take precedence over ring reads of the log, which then wait.
 
 Memory BIST
 -----------

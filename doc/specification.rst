@@ -210,7 +210,7 @@ RING_STATUS bit 0 is the core reset synchronized into the ring domain. While it 
 Error log
 ~~~~~~~~~
 
-Each event is registered at its source and again on entry to the log, and then waits in a six-entry queue ahead of ``u_log``, from which one event a cycle is written. STRAY_PAD and OVERFLOW are raised by the ingress, the protocol events, PARITY_DEVICE and UNCORRECTABLE without trial by the verdict stage, and the outcome of a trial by the select. Each source raises at most one event a cycle, so at most three arrive together, and six entries hold two such cycles in a row. With a controller and AES block that keep the protocol, the verdict stage raises at most one event every two cycles and the select one every 64/N cycles, so the queue never fills. An event that finds the queue full is dropped and sets the log's overflow bit, as one that finds 128 entries in ``u_log`` does.
+Each event is registered at its source and again on entry to the log, and then waits in a six-entry queue ahead of ``u_log``, from which one event a cycle is written. STRAY_PAD and OVERFLOW are raised by the ingress, the protocol events, PARITY_DEVICE and UNCORRECTABLE without trial by the verdict stage, and the outcome of a trial by the select. Each source raises at most one event a cycle, so at most three arrive together, and six entries hold two such cycles in a row. With a controller and AES block that keep the protocol, the verdict stage raises at most one event every two cycles and the select one every 64/N cycles, so the queue never fills. An event that finds the queue full as it arrives is dropped and sets the log's overflow bit. So is one that finds 128 entries in ``u_log`` as it leaves the queue, since the count is checked there. Two events that arrive together with 127 entries held therefore give one entry and set overflow, and an event that arrives with 128 entries held is written if a LOG_DATA_HI read frees an entry before the event leaves the queue.
 
 ``u_log`` is a circular buffer with a read pointer, a write pointer and an 8-bit count. The time stamp is a 32-bit count of core cycles from the end of the core reset, taken as the entry leaves the queue, one cycle before the memory write. A read of LOG_DATA_LO or LOG_DATA_HI reads the oldest entry from ``u_log`` in a cycle with no log write, and a read of LOG_DATA_HI also advances the read pointer. While BIST runs the queue is not emptied into ``u_log``, so events raised then are not written, and the end of BIST clears the queue, the pointers and the count.
 
@@ -735,7 +735,7 @@ In shift, ``test_mode`` holds every ICG open by its test input, and OpenSTA then
 
 Hold at global route and in the ECO round is repaired in the functional mode with ``scan_en``, ``test_mode`` and the BIST select free, so that the shift and march test paths get the same 5 ps margin as the functional ones. With them held by case analysis, run F7 reached sign-off with hold at the fast corner of 0.4 ps in shift and 0.8 ps in bist, against 1.2 ps in func.
 
-Global routing repairs setup to a margin of 15 ps and slew to 10%, since detailed routing took setup and slew past what global-route parasitics had read (run F7: from +15.1 ps to -27.0 ps, and test-enable pins from under 290 ps to 348 ps). An ECO round on the routed database (``flow/eco.tcl`` with ``flow/eco_repair.tcl``) then repairs against the flow's own extraction at the slow and fast corners in the functional mode, in this order: slew, first, on each net with a load over the limit on the routed wires, by a buffer at the centroid of its loads over 90% of the limit, and then by ``repair_design`` with the test enables switching (in that order, since ``repair_design`` reads a net that it has changed at its own estimate of the new wires: in F7's ECO round the split came second, found one net and left 11 to 22 test-enable pins over the limit at sign-off); setup to 10 ps by sizing, threshold voltage and pin swaps only, since buffering on routed nets stops with RSZ-0074; hold to 5 ps; and hold on the paths from input ports to 5 ps plus the amount by which the port budgets' reference register is later than each corner's mean arrival. That register is the one nearest the mean at both corners together, and sign-off, which loads one corner a session, takes the one at that corner's mean, so that with two corners loaded a port's data leaves later, and its hold reads better, than at sign-off (run F7: 11.6 ps at the fast corner and 11.8 ps at the slow one for ``core_clk``; ``rd_ecc[31]`` read -4.7 ps in the flow and -14.5 ps at sign-off). That hold is mended by a delay cell, HB1xp67 to HB4xp67, ahead of the endpoint, the least that covers the miss within the endpoint's setup slack. Only the new and resized cells move in legalization. The nets of the changed cells, of every cell within 1 um of one and of the routed database's last router markers lose their wires, and the router runs in a session of its own, which make starts again when it stops on a pin without an access point (DRT-1231), after that pin's net has lost its wires too. While the ECO round routes, a strip of one M3 pitch along the sensor keep-out's west and east edges is blocked as well, and taken out after routing: the router otherwise puts a via on the M3 track next to the keep-out whose M2 enclosure stands 13 nm from the keep-out's M2 obstruction (run F7: net8502, after routing and again after the ECO round had routed it afresh); with the strips, F7's second ECO round routed to no marker). Nets that ``repair_design`` itself makes in the round are still read at its estimate: in F7's second ECO round one such net of 49 test-enable loads reached 0.3262 ns at sign-off.
+Global routing repairs setup to a margin of 15 ps and slew to 10%, since detailed routing took setup and slew past what global-route parasitics had read (run F7: from +15.1 ps to -27.0 ps, and test-enable pins from under 290 ps to 348 ps). An ECO round on the routed database (``flow/eco.tcl`` with ``flow/eco_repair.tcl``) then repairs against the flow's own extraction at the slow and fast corners in the functional mode, in this order: slew, first, on each net with a load over the limit on the routed wires, by a buffer at the centroid of its loads over 90% of the limit, and then by ``repair_design`` with the test enables switching (in that order, since ``repair_design`` reads a net that it has changed at its own estimate of the new wires: in F7's ECO round the split came second, found one net and left 11 to 22 test-enable pins over the limit at sign-off); setup to 10 ps by sizing, threshold voltage and pin swaps only, since buffering on routed nets stops with RSZ-0074; hold to 5 ps in every mode, as at global route; and hold on the paths from input ports to 5 ps plus the amount by which the port budgets' reference register is later than each corner's mean arrival. That register is the one nearest the mean at both corners together, and sign-off, which loads one corner a session, takes the one at that corner's mean, so that with two corners loaded a port's data leaves later, and its hold reads better, than at sign-off (run F7: 11.6 ps at the fast corner and 11.8 ps at the slow one for ``core_clk``; ``rd_ecc[31]`` read -4.7 ps in the flow and -14.5 ps at sign-off). That hold is mended by a delay cell, HB1xp67 to HB4xp67, ahead of the endpoint, the least that covers the miss within the endpoint's setup slack. Only the new and resized cells move in legalization. The nets of the changed cells and of the routed database's last router markers lose their wires, and the router runs in a session of its own, which make starts again when it stops on a pin without an access point (DRT-1231), after that pin's net has lost its wires too. With nothing left unrouted, the router is not started. Up to run F7 the nets of every cell within 1 um of a changed cell lost their wires as well, 5,172 nets for 135 changed cells in F7's second round. The three pins on which the router stopped first in F7 lay 4 to 9 um from the nearest changed cell, on nets of 58 to 65 pins that had lost their wires in the round. While the main routing and the ECO round route, a strip of one M3 pitch along the sensor keep-out's west and east edges is blocked as well, and taken out after routing: the router otherwise puts a via on the M3 track next to the keep-out whose M2 enclosure stands 13 nm from the keep-out's M2 obstruction (run F7: net8502, after routing and again after the ECO round had routed it afresh); with the strips, F7's second ECO round routed to no marker). Nets that ``repair_design`` itself makes in the round are still read at its estimate: in F7's second ECO round one such net of 49 test-enable loads reached 0.3262 ns at sign-off, which is why the test enables are now trees that no repair changes.
 
 Sizes and margins
 -----------------
@@ -757,7 +757,7 @@ Backlog after a correction
 
 A corrected line leaves at most B = 10 + 64/N cycles later than a clean line would, as derived in `Trial bank schedule`_. That is 18 cycles at N = 8 and 26 at N = 4, and the schedule itself gives 16 and 24. Every later line waits for it, since the order is kept. At full rate the output moves exactly as fast as the input, so the whole delay is passed on and never drains while the input stays at full rate. It holds 9 more lines in the buffer at N = 8 and 13 at N = 4.
 
-At the subchannel's 2.5 cycles per line, each later line arrives 2.5 cycles after the one before and leaves 2 cycles after it, so the delay shrinks by half a cycle per line. A delay of B cycles is gone after 2B lines, which is at most 36 lines (90 cycles) at N = 8 and 52 lines (130 cycles) at N = 4. The latency bound of 9 cycles applies to a clean line that finds no such delay, that is, with no earlier line still waiting to leave in cycle b+8.
+At the subchannel's 2.5 cycles per line, each later line arrives 2.5 cycles after the one before and leaves 2 cycles after it, so the delay shrinks by half a cycle per line. A delay of B cycles is gone after 2B lines, which is at most 36 lines (90 cycles) at N = 8 and 52 lines (130 cycles) at N = 4. Since the output stage takes a line every two cycles, a clean line leaves in cycle b+8, or two cycles after the first output beat of the line before it if that is later. The latency bound of 9 cycles applies to a clean line that finds no such delay, that is, when the line before it left by cycle b+6. A clean line right behind a corrected line that left in b+7 leaves in b+9.
 
 Credits
 ~~~~~~~
@@ -921,7 +921,7 @@ The testbench is self-checking and written from this specification and the Haget
      - ``line_cycles``, ``trial_engines``
    * - ``latency``
      - clean lines at full rate, then single corrections at 2.5 cycles per line with gaps long enough to drain
-     - latency of every clean line with no backlog ahead (8, bound 9), corrected lines within 18 + 64/N, the backlog gone within 2B lines
+     - exit cycle of every clean line, latency of every clean line with no backlog ahead (8, bound 9), clean lines 20 to 32 cycles behind an isolated correction, corrected lines within 18 + 64/N, the backlog gone within 2B lines
      - ``clean_latency_cycles``
    * - ``dead_device``
      - every line with an error in the same device, paced by credits
@@ -940,7 +940,7 @@ The testbench is self-checking and written from this specification and the Haget
      - no repeated or phantom access, error replies while the core is in reset, 64 new credits after a core reset, lines and keys intact after a ring reset
      -
    * - ``ring_log``
-     - accesses to both domains, other nodes' packets, a reply under forwarded traffic, a request to a busy node, log fill past 128, LOG_CLEAR and COUNT_CLEAR
+     - accesses to both domains, other nodes' packets, a reply under forwarded traffic, a request to a busy node, log fill past 128, a LOG_DATA_HI read under stray pads as the log fills, two events together at 127 entries, LOG_CLEAR and COUNT_CLEAR
      - forwarding, hop counts, reply order, overrun, log contents and time stamps, overflow, counters
      -
    * - ``bist``
@@ -959,6 +959,8 @@ Sign-off runs every run on the synthesized and the final netlist, which shows th
 * Gaps between the beats of a line (S3) are the gap cases of ``errors``.
 * A reply under forwarded traffic and a request to a busy node (S4) are cases of ``ring_log``.
 * A short core reset that could repeat a ring access (S5) is the handshake sweep of ``resets`` at 50 ns.
+* A clean line right behind a corrected line that has just left (S6) is the sweep of spacings in ``latency``, and every run checks the exit cycle of every clean line.
+* The log's drop rule at 127 and 128 entries (S7) is the directed case of ``ring_log``, and each run that reads the log checks it against a model of its queue.
 
 Layout checks of the project
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

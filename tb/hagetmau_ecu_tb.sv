@@ -114,6 +114,14 @@ module hagetmau_ecu_tb;
     int unsigned line_id;
     logic        has_slot;
     int unsigned slot;
+    longint      arrive;
+    longint      early;
+    longint      leave_first;
+    longint      leave_last;
+    logic        maybe;
+    logic        kept;
+    logic        crowded;
+    int unsigned serial;
   } event_t;
 
   typedef struct packed {
@@ -186,12 +194,40 @@ module hagetmau_ecu_tb;
   int unsigned lines_corrected;
   int unsigned lines_poisoned;
 
-  // log model
+  // log model: event_queue holds the entries that the log holds or may hold, and log_counts[p][o]
+  // has bit n set when the log may hold n entries, with a LOG_DATA_HI read still to free one (p)
+  // and the overflow bit (o)
+  localparam bit [128:0] LOG_FULL = 129'd1 << 128;
   event_t    event_queue[$];
   log_read_t log_unmatched[$];
-  int        log_held;
-  bit        log_overflow;
+  event_t    log_arrivals[$];
+  event_t    log_queue[$];
+  event_t    log_group_members[$];
+  event_t    log_found_maybe[$];
+  event_t    log_recent[$];
+  int unsigned log_serial;
+  int        log_group_left[longint];
+  bit        log_group_write[longint];
+  bit        log_group_drop[longint];
+  longint    log_group_first[longint];
+  longint    log_group_last[longint];
+  bit [128:0] log_counts [2][2];
+  longint    log_model_cycle;
+  longint    log_cleared;
+  longint    log_busy_until;
+  longint    log_bist_from;
+  longint    log_read_from[$];
+  longint    log_read_to[$];
+  int        log_read_effect[$];
+  bit        log_read_open;
+  bit        log_read_serving;
   longint    log_last_stamp;
+  bit        log_streaming;
+  longint    log_trial_arrival;
+  longint    log_last_arrival;
+  longint    log_slack_from;
+  longint    log_slack_to;
+  bit        log_loose;
   int        events_read [16];
   int unsigned allocated;
   bit        entry_known;
@@ -414,6 +450,7 @@ module hagetmau_ecu_tb;
     end
     watch_outputs();
     drive_inputs();
+    log_advance();
   endtask
 
   function automatic void core_state_clear();
@@ -442,10 +479,9 @@ module hagetmau_ecu_tb;
     lines_clean = 0;
     lines_corrected = 0;
     lines_poisoned = 0;
-    event_queue.delete();
     log_unmatched.delete();
-    log_held = 0;
-    log_overflow = 1'b0;
+    log_model_clear(cycle);
+    log_trial_arrival = -NEVER;
     log_last_stamp = 0;
     allocated = 0;
     entry_known = 1'b0;
@@ -600,20 +636,55 @@ module hagetmau_ecu_tb;
   // latency, log event and the key interlock once a line starts to leave
   function automatic void line_leaves();
     int latency;
+    longint due;
     latency = int'(cycle - out_line.second_cycle);
-    if (out_kind == 0 && out_line.clean && last_out_end <= out_line.second_cycle + 7) begin
-      clean_latency_lines++;
-      if (latency > clean_latency_max)
-        clean_latency_max = latency;
-      if (latency != 8)
-        fail($sformatf("clean line %0d with no line ahead left %0d cycles after its last beat, not 8",
-                       out_line.id, latency));
+
+    // c+8, or two cycles after the first output beat of the line before it
+    if (out_kind == 0 && out_line.clean) begin
+      due = out_line.second_cycle + 8;
+      if (last_out_end + 1 > due)
+        due = last_out_end + 1;
+      if (cycle != due)
+        fail($sformatf("clean line %0d, last beat in cycle %0d, left in cycle %0d, not %0d (line before left in %0d)",
+                       out_line.id, out_line.second_cycle, cycle, due, last_out_end - 1));
+      if (last_out_end <= out_line.second_cycle + 7) begin
+        clean_latency_lines++;
+        if (latency > clean_latency_max)
+          clean_latency_max = latency;
+      end
     end
     if (out_kind == 0 && out_line.normal.code != 0)
-      event_add(out_line.normal.code, out_line.normal.device, out_line.event_key,
-                out_line.first_cycle, out_line.id, 1'b1, out_line.slot);
+      line_event();
     if (pending && pending_wait_id == out_line.id)
       pending_deadline = cycle + 20;
+  endfunction
+
+  // a verdict event enters the log's queue seven cycles after beat 1. A trial's event enters in
+  // the cycle after the select, and the line is released in that cycle unless the line before it
+  // left in the cycle before. It then waited, and its select was at least 12 + 64/N cycles after
+  // beat 1 and 64/N after the trial before.
+  function automatic void line_event();
+    longint arrive;
+    longint early;
+    int trial_cycles;
+    arrive = out_line.second_cycle + 7;
+    early = arrive;
+    if (out_line.normal.code == EVENT_CORRECTED
+        || (out_line.normal.code == EVENT_UNCORRECTABLE && out_line.normal.syndrome != 0)) begin
+      trial_cycles = engines == 0 ? 8 : 64 / engines;
+      arrive = cycle - 2;
+      early = out_line.second_cycle + 13 + trial_cycles;
+      if (log_trial_arrival + trial_cycles > early)
+        early = log_trial_arrival + trial_cycles;
+      if (last_out_end < cycle - 1 && early <= arrive)
+        early = arrive;
+      if (early > arrive)
+        fail($sformatf("line %0d left %0d cycles after its last beat, %0d after the trial before, too early for its trial",
+                       out_line.id, cycle - out_line.second_cycle, cycle - 3 - log_trial_arrival));
+      log_trial_arrival = early;
+    end
+    event_add(out_line.normal.code, out_line.normal.device, out_line.event_key, out_line.first_cycle, arrive, early,
+              out_line.id, 1'b1, out_line.slot);
   endfunction
 
   function automatic void watch_credits();
@@ -663,6 +734,7 @@ module hagetmau_ecu_tb;
           fail("bist accepted while a line was held until its first output beat");
         bist_running = 1'b1;
         bist_start.push_back(cycle);
+        log_bist_from = cycle;
         loaded = '0;
       end else begin
         fail("key_ready fell with no load taken and no bist requested");
@@ -676,17 +748,15 @@ module hagetmau_ecu_tb;
     key_ready_before = key_ready;
   endfunction
 
-  // bist empties the log, but a line next to its end may still log
+  // bist empties the queue and the log at the end of the cycle before key_ready rises, and an
+  // event that enters the queue after that is kept
   function automatic void bist_finished();
     event_t keep[$];
-    keep.delete();
-    foreach (event_queue[i])
-      if (event_queue[i].origin >= cycle - 1)
-        keep.push_back(event_queue[i]);
-    event_queue = keep;
-    log_held = keep.size();
+    log_advance(cycle - 1);
+    keep = log_arrivals.find(e) with (e.arrive >= cycle);
+    log_model_clear(cycle - 1);
+    log_arrivals = keep;
     entry_known = 1'b0;
-    log_overflow = 1'b0;
     log_last_stamp = 0;
   endfunction
 
@@ -847,7 +917,7 @@ module hagetmau_ecu_tb;
         pad_key_id = current.pad_key;
         pad_data = current.pad;
         if (!bist_running)
-          event_add(EVENT_STRAY_PAD, 3'd0, current.pad_key, cycle, 0);
+          event_add(EVENT_STRAY_PAD, 3'd0, current.pad_key, cycle, cycle + 2, cycle + 2);
         current_busy = 1'b0;
         return;
       end
@@ -880,7 +950,7 @@ module hagetmau_ecu_tb;
         pad_data = current.pad;
       end
       if (current.overflow) begin
-        event_add(EVENT_OVERFLOW, 3'd0, current.pad_valid ? current.pad_key : 6'd0, cycle, 0);
+        event_add(EVENT_OVERFLOW, 3'd0, current.pad_valid ? current.pad_key : 6'd0, cycle, cycle + 2, cycle + 2);
       end else begin
         expect_queue.push_back(expect_line(current, line));
         credits--;
@@ -906,7 +976,7 @@ module hagetmau_ecu_tb;
       pad_valid = 1'b1;
       pad_key_id = current.pad_key;
       pad_data = current.pad;
-      event_add(EVENT_STRAY_PAD, 3'd0, current.pad_key, cycle, 0);
+      event_add(EVENT_STRAY_PAD, 3'd0, current.pad_key, cycle, cycle + 2, cycle + 2);
     end
     current_busy = 1'b0;
   endfunction
@@ -962,14 +1032,17 @@ module hagetmau_ecu_tb;
     endcase
   endfunction
 
+  // the time stamp is zero in the cycle before key_ready first rises after the core reset
   function automatic longint stamp_of(longint at);
-    return at - (active_cycle - 2);
+    return at - (active_cycle - 1);
   endfunction
 
-  function automatic void event_add(logic [3:0] code, logic [2:0] device, logic [5:0] key,
-                                     longint origin, int unsigned line_id, bit has_slot = 1'b0,
-                                     int unsigned slot = 0);
+  // an event enters the queue in cycle arrive, or in one cycle from early to arrive
+  function automatic void event_add(logic [3:0] code, logic [2:0] device, logic [5:0] key, longint origin,
+                                     longint arrive, longint early, int unsigned line_id = 0,
+                                     bit has_slot = 1'b0, int unsigned slot = 0);
     event_t e;
+    int index;
     e.code = code;
     e.device = device;
     e.key = key;
@@ -977,17 +1050,328 @@ module hagetmau_ecu_tb;
     e.line_id = line_id;
     e.has_slot = has_slot;
     e.slot = slot;
-    if (log_held == 128) begin
-      log_overflow = 1'b1;
-    end else begin
-      log_held++;
+    e.arrive = arrive;
+    e.early = early;
+    e.leave_first = NEVER;
+    e.leave_last = NEVER;
+    e.maybe = 1'b0;
+    e.kept = 1'b0;
+    e.crowded = 1'b0;
+    e.serial = ++log_serial;
+    if (arrive <= log_cleared)
+      return;
+    if (early <= log_model_cycle) begin
+      fail($sformatf("bench: %s event of cycle %0d known only after the log model passed it",
+                     event_name(code), early));
+      return;
     end
+    index = log_arrivals.size();
+    while (index > 0 && log_arrivals[index - 1].arrive > arrive)
+      index--;
+    log_arrivals.insert(index, e);
+  endfunction
+
+  function automatic void log_model_clear(longint at);
+    event_queue.delete();
+    log_arrivals.delete();
+    log_queue.delete();
+    log_group_members.delete();
+    log_recent.delete();
+    log_group_left.delete();
+    log_group_write.delete();
+    log_group_drop.delete();
+    log_group_first.delete();
+    log_group_last.delete();
+    foreach (log_counts[p, o])
+      log_counts[p][o] = '0;
+    log_counts[0][0][0] = 1'b1;
+    log_model_cycle = at;
+    log_cleared = at;
+    log_last_arrival = -NEVER;
+    log_slack_from = 0;
+    log_slack_to = 0;
+    log_loose = 1'b0;
+    log_busy_until = at;
+    log_bist_from = NEVER;
+    log_read_from.delete();
+    log_read_to.delete();
+    log_read_effect.delete();
+    log_read_open = 1'b0;
+  endfunction
+
+  // every event that can still enter the queue up to the horizon is known: verdict events enter
+  // seven cycles after beat 1 and select events later, and bist lines log nothing
+  function automatic longint log_horizon();
+    longint horizon;
+    horizon = cycle;
+    foreach (expect_queue[i])
+      if (expect_queue[i].second_cycle + 6 < horizon && bist_kind(expect_queue[i].first_cycle) != 1)
+        horizon = expect_queue[i].second_cycle + 6;
+    return horizon;
+  endfunction
+
+  function automatic void log_advance(longint limit = NEVER);
+    longint horizon;
+    horizon = log_horizon();
+    if (limit < horizon)
+      horizon = limit;
+    while (log_model_cycle < horizon) begin
+      log_model_cycle++;
+      log_cycle(log_model_cycle);
+    end
+  endfunction
+
+  function automatic bit [128:0] log_freed(bit [128:0] counts);
+    return (counts >> 1) | (counts & 129'd1);
+  endfunction
+
+  function automatic bit log_quiet();
+    return log_arrivals.size() == 0 && log_queue.size() == 0 && log_read_from.size() == 0 && !log_read_serving;
+  endfunction
+
+  // one cycle of the queue and the entry count
+  function automatic void log_cycle(longint at);
+    event_t group[$];
+    event_t e;
+    bit [128:0] counts [2][2];
+    bit can_write;
+    bit can_drop;
+    bit reading;
+    int occupied;
+
+    // a LOG_DATA_HI read can free its entry from the request's arrival to its reply
+    if (!log_read_open && log_read_from.size() > 0 && log_read_from[0] <= at) begin
+      log_read_open = 1'b1;
+      for (int o = 0; o < 2; o++) begin
+        log_counts[1][o] |= log_counts[0][o];
+        log_counts[0][o] = '0;
+      end
+    end
+    reading = log_read_open && log_bist_from > at;
+
+    // arrivals, with a place each in the queue as long as it is not full
+    while (log_arrivals.size() > 0 && log_arrivals[0].arrive == at)
+      group.push_back(log_arrivals.pop_front());
+    occupied = log_queue.size();
+    foreach (group[k]) begin
+      e = group[k];
+      if (e.early < e.arrive)
+        e.crowded = log_crowded(e, group.size() > 1);
+      if (group.size() > 1) begin
+        log_group_members.push_back(e);
+        if (k == 0) begin
+          log_group_left[at] = group.size();
+          log_group_write[at] = 1'b0;
+          log_group_drop[at] = 1'b0;
+          log_group_first[at] = NEVER;
+          log_group_last[at] = 0;
+        end
+      end
+      if (occupied + k < 6) begin
+        log_queue.push_back(e);
+      end else begin
+        for (int p = 0; p < 2; p++) begin
+          log_counts[p][1] |= log_counts[p][0];
+          log_counts[p][0] = '0;
+        end
+        log_settle(e, at, 1'b0, 1'b0, 1'b1, group.size() > 1);
+      end
+    end
+
+    if (group.size() > 0)
+      log_last_arrival = at;
+
+    // one event leaves, except while bist runs
+    foreach (counts[p, o])
+      counts[p][o] = '0;
+    if (log_bist_from > at && log_queue.size() > 0 && log_queue[0].arrive < at) begin
+      e = log_queue.pop_front();
+      can_write = 1'b0;
+      can_drop = 1'b0;
+      for (int p = 0; p < 2; p++)
+        for (int o = 0; o < 2; o++) begin
+          can_write |= (log_counts[p][o] & ~LOG_FULL) != 0;
+          can_drop |= log_counts[p][o][128];
+          counts[p][o] |= (log_counts[p][o] & ~LOG_FULL) << 1;
+          counts[p][1] |= log_counts[p][o] & LOG_FULL;
+          if (p == 1 && reading)
+            counts[0][1] |= log_freed(log_counts[p][o] & LOG_FULL);
+        end
+      // behind an event placed late, the backlog may have been a cycle shorter
+      if (e.crowded)
+        log_loose = 1'b1;
+      else if (e.arrive == at - 1)
+        log_loose = 1'b0;
+      log_settle(e, at, log_loose && !e.crowded, can_write, can_drop, log_group_left.exists(e.arrive));
+    end else begin
+      for (int o = 0; o < 2; o++) begin
+        counts[1][o] = log_counts[1][o];
+        counts[0][o] = log_counts[0][o] | (reading ? log_freed(log_counts[1][o]) : '0);
+      end
+    end
+    log_counts = counts;
+
+    // by its reply the read has freed its entry, unless it had status error
+    if (log_read_open && log_read_to[0] <= at) begin
+      for (int o = 0; o < 2; o++) begin
+        if (log_read_effect[0] != 0)
+          log_counts[0][o] |= log_freed(log_counts[1][o]);
+        if (log_read_effect[0] != 1)
+          log_counts[0][o] |= log_counts[1][o];
+        log_counts[1][o] = '0;
+      end
+      void'(log_read_from.pop_front());
+      void'(log_read_to.pop_front());
+      void'(log_read_effect.pop_front());
+      log_read_open = 1'b0;
+    end
+    if (log_queue.size() > 0 || log_read_open)
+      log_busy_until = at;
+  endfunction
+
+  // the fate of an event as it leaves the queue, or of the events of one arrival cycle once all
+  // of them have left, since their order is free
+  function automatic void log_settle(event_t e, longint at, bit shift, bit can_write, bit can_drop, bit grouped);
+    longint key;
+    longint from;
+    bit crowded;
+    event_t members[$];
+    if (e.arrive >= log_slack_from && e.arrive < log_slack_to)
+      e.leave_last = at + 1;
+    else
+      e.leave_last = at;
+    if (!grouped) begin
+      e.leave_first = at - shift - (e.arrive - e.early);
+      e.maybe = can_write && can_drop;
+      e.kept = can_write;
+      log_keep(e);
+      if (e.crowded)
+        log_blur(e.early - 1, e.arrive);
+      return;
+    end
+    key = e.arrive;
+    log_group_write[key] |= can_write;
+    log_group_drop[key] |= can_drop;
+    if (can_write) begin
+      if (at - shift < log_group_first[key])
+        log_group_first[key] = at - shift;
+      if (at > log_group_last[key])
+        log_group_last[key] = at;
+    end
+    log_group_left[key]--;
+    if (log_group_left[key] > 0)
+      return;
+    members = log_group_members.find(m) with (m.arrive == key);
+    log_group_members = log_group_members.find(m) with (m.arrive != key);
+    from = key;
+    crowded = 1'b0;
+    foreach (members[i]) begin
+      members[i].leave_first = log_group_first[key] - (members[i].arrive - members[i].early);
+      members[i].leave_last = log_group_last[key] + (e.leave_last - at);
+      members[i].maybe = log_group_write[key] && log_group_drop[key];
+      members[i].kept = log_group_write[key];
+      log_keep(members[i]);
+      if (members[i].crowded) begin
+        crowded = 1'b1;
+        if (members[i].early - 1 < from)
+          from = members[i].early - 1;
+      end
+    end
+    if (crowded)
+      log_blur(from, key);
+    log_group_left.delete(key);
+    log_group_write.delete(key);
+    log_group_drop.delete(key);
+    log_group_first.delete(key);
+    log_group_last.delete(key);
+  endfunction
+
+  function automatic void log_keep(event_t e);
+    log_recent.push_back(e);
+    while (log_recent.size() > 0 && log_recent[0].leave_last < e.leave_first - 400)
+      void'(log_recent.pop_front());
+    if (e.kept)
+      log_expect(e);
+  endfunction
+
+  // an event that entered the queue in an unknown cycle from early to arrive is taken at arrive. If
+  // another event entered from early - 1 on, or a read was under way near a full log, the two may
+  // have left in the other order, so each may leave a cycle later than modelled and may take the
+  // other's fate.
+  function automatic bit log_crowded(event_t e, bit grouped);
+    bit reading;
+    reading = log_busy_until >= e.early && (log_may_hold(127, 1'b0) || log_may_hold(127, 1'b1)
+                                             || log_may_hold(128, 1'b0) || log_may_hold(128, 1'b1));
+    if (!grouped && log_last_arrival < e.early - 1 && !reading)
+      return 1'b0;
+    foreach (event_queue[i])
+      if (event_queue[i].arrive >= e.early - 1)
+        event_queue[i].leave_last++;
+    foreach (log_recent[i])
+      if (log_recent[i].arrive >= e.early - 1)
+        log_recent[i].leave_last++;
+    log_slack_from = e.early - 1;
+    log_slack_to = e.arrive;
+    return 1'b1;
+  endfunction
+
+  // events of the span whose fates differ may each have been written or dropped
+  function automatic void log_blur(longint from, longint to);
+    bit written;
+    bit dropped;
+    written = 1'b0;
+    dropped = 1'b0;
+    foreach (log_recent[i])
+      if (log_recent[i].arrive >= from && log_recent[i].arrive <= to) begin
+        written |= log_recent[i].kept;
+        dropped |= log_recent[i].maybe || !log_recent[i].kept;
+      end
+    if (!written || !dropped)
+      return;
+    foreach (log_recent[i])
+      if (log_recent[i].arrive >= from && log_recent[i].arrive <= to && !log_recent[i].maybe) begin
+        log_recent[i].maybe = 1'b1;
+        if (log_recent[i].kept) begin
+          foreach (event_queue[j])
+            if (event_queue[j].serial == log_recent[i].serial)
+              event_queue[j].maybe = 1'b1;
+        end else begin
+          log_recent[i].kept = 1'b1;
+          log_expect(log_recent[i]);
+        end
+      end
+  endfunction
+
+  function automatic void log_expect(event_t e);
     event_queue.push_back(e);
     for (int i = 0; i < log_unmatched.size(); i++)
       if (log_match(log_unmatched[i], 1'b0)) begin
         log_unmatched.delete(i);
         break;
       end
+  endfunction
+
+  function automatic bit log_may_hold(int count, bit overflow);
+    return log_counts[0][overflow][count] || log_counts[1][overflow][count];
+  endfunction
+
+  // a LOG_STATUS read with nothing under way fixes the count and the overflow bit
+  function automatic void log_status_seen(logic [31:0] status, string what);
+    if (!log_quiet())
+      return;
+    if (status[31:9] != 0 || status[7:0] > 128 || !log_may_hold(int'(status[7:0]), status[8])) begin
+      string allowed;
+      allowed = "";
+      for (int n = 0; n <= 128; n++)
+        for (int o = 0; o < 2; o++)
+          if (log_may_hold(n, o))
+            allowed = {allowed, $sformatf(" %0d%s", n, o ? "+overflow" : "")};
+      fail($sformatf("%s: LOG_STATUS %h, the log may hold only%s", what, status, allowed));
+      return;
+    end
+    foreach (log_counts[p, o])
+      log_counts[p][o] = '0;
+    log_counts[0][status[8]][status[7:0]] = 1'b1;
   endfunction
 
   // an entry read from the log against the events still expected
@@ -1004,13 +1388,15 @@ module hagetmau_ecu_tb;
     stamp = longint'(read.entry[31:0]);
     foreach (event_queue[i]) begin
       if (event_queue[i].code == code && event_queue[i].device == device && event_queue[i].key == key
-          && stamp >= stamp_of(event_queue[i].origin) - 3
+          && stamp >= stamp_of(event_queue[i].leave_first) && stamp <= stamp_of(event_queue[i].leave_last)
           && (!event_queue[i].has_slot || !entry_known || entry - 6'(event_queue[i].slot) == entry_offset)) begin
         if (event_queue[i].has_slot && !entry_known) begin
           entry_known = 1'b1;
           entry_offset = entry - 6'(event_queue[i].slot);
         end
         events_read[code]++;
+        if (event_queue[i].maybe)
+          log_found_maybe.push_back(event_queue[i]);
         event_queue.delete(i);
         return 1'b1;
       end
@@ -1038,8 +1424,6 @@ module hagetmau_ecu_tb;
       fail($sformatf("log entry %h: time stamp %0d later than its read (%0d)", value, stamp,
                      stamp_of(read_cycle)));
     log_last_stamp = stamp;
-    if (log_held > 0)
-      log_held--;
     void'(log_match(read, 1'b1));
   endfunction
 
@@ -1132,6 +1516,7 @@ module hagetmau_ecu_tb;
     requests_lost = 0;
     requests_ignored = 0;
     log_slow_ok = 1'b0;
+    log_read_serving = 1'b0;
     core_low_seen = 1'b0;
     core_fall_ring = -NEVER;
     core_rise_ring = -NEVER;
@@ -1265,6 +1650,12 @@ module hagetmau_ecu_tb;
     end
     if (log_slow_ok && (address == REG_LOG_DATA_LO || address == REG_LOG_DATA_HI || address == REG_LOG_STATUS))
       serve_due = NEVER;
+    if (kind == RING_READ && address == REG_LOG_DATA_HI) begin
+      log_read_from.push_back(cycle);
+      log_read_to.push_back(NEVER);
+      log_read_effect.push_back(2);
+      log_read_serving = 1'b1;
+    end
     serve_reply.got = 1'b0;
     serve_reply.arrival = ring_cycle;
     serve_reply.arrival_core = cycle;
@@ -1274,7 +1665,20 @@ module hagetmau_ecu_tb;
     serve_reply.loaded_before = loaded;
   endfunction
 
+  // the read of LOG_DATA_HI under way has freed its entry by its reply if that has status good, has
+  // not with status error, and may have if the ring reset lost it
+  function automatic void log_read_end(bit replied, logic [1:0] kind);
+    if (!log_read_serving)
+      return;
+    log_read_serving = 1'b0;
+    if (log_read_to.size() == 0)
+      return;
+    log_read_to[log_read_to.size() - 1] = replied ? cycle : cycle + 20;
+    log_read_effect[log_read_effect.size() - 1] = !replied ? 2 : kind == RING_REPLY_OK ? 1 : 0;
+  endfunction
+
   function automatic void take_reply();
+    log_read_end(1'b1, ring_out_data[47:46]);
     serving = 1'b0;
     serve_reply.got = 1'b1;
     serve_reply.kind = ring_out_data[47:46];
@@ -1302,6 +1706,7 @@ module hagetmau_ecu_tb;
         return;
       end
       if (serving) begin
+        log_read_end(1'b0, RING_REPLY_ERROR);
         serving = 1'b0;
         requests_lost++;
       end
@@ -1795,14 +2200,13 @@ module hagetmau_ecu_tb;
   task automatic log_read_all(string what);
     logic [31:0] status;
     int count;
+    event_t missing[$];
+    log_advance();
     ring_read(REG_LOG_STATUS, status);
+    if (!log_quiet())
+      fail($sformatf("%s: log model still busy when the log is read", what));
+    log_status_seen(status, what);
     count = int'(status[7:0]);
-    if (status[31:9] != 0 || count > 128)
-      fail($sformatf("%s: LOG_STATUS %h out of range", what, status));
-    if (status[8] != log_overflow)
-      fail($sformatf("%s: LOG_STATUS overflow %b, want %b", what, status[8], log_overflow));
-    if (!status[8] && count != event_queue.size())
-      fail($sformatf("%s: log holds %0d entries, want %0d", what, count, event_queue.size()));
     for (int i = 0; i < count; i++)
       log_pop();
     if (log_unmatched.size() > 0) begin
@@ -1811,24 +2215,24 @@ module hagetmau_ecu_tb;
                      log_unmatched[0].read_cycle));
       log_unmatched.delete();
     end
-    if (!status[8] && event_queue.size() > 0)
-      fail($sformatf("%s: %0d events missing from the log, first %s key %0d of line %0d", what,
-                     event_queue.size(), event_name(event_queue[0].code), event_queue[0].key,
-                     event_queue[0].line_id));
+    missing = event_queue.find(e) with (!e.maybe);
+    if (missing.size() > 0)
+      fail($sformatf("%s: %0d events missing from the log, first %s key %0d of line %0d, out of the queue in cycle %0d",
+                     what, missing.size(), event_name(missing[0].code), missing[0].key, missing[0].line_id,
+                     missing[0].leave_first));
     event_queue.delete();
-    log_held = 0;
+    log_advance();
     ring_read(REG_LOG_STATUS, status);
     if (status[7:0] != 0)
       fail($sformatf("%s: log not empty after reading every entry (%h)", what, status));
+    log_status_seen(status, what);
   endtask
 
   task automatic log_clear();
     logic [31:0] status;
     ring_write(REG_LOG_CLEAR, 32'd1);
-    event_queue.delete();
     log_unmatched.delete();
-    log_held = 0;
-    log_overflow = 1'b0;
+    log_model_clear(cycle);
     ring_read(REG_LOG_STATUS, status);
     if (status != 0)
       fail($sformatf("LOG_STATUS %h after LOG_CLEAR", status));
@@ -1941,6 +2345,7 @@ module hagetmau_ecu_tb;
     latency_base = out_first_cycles.size();
     drain();
     check_backlog(rounds, round_lines + 1);
+    behind_correction();
     $display("FIGURE clean_latency_cycles %0d", clean_latency_max);
     if (clean_latency_max > 9)
       fail($sformatf("latency: clean line latency %0d, bound 9", clean_latency_max));
@@ -1966,6 +2371,34 @@ module hagetmau_ecu_tb;
         fail($sformatf("latency: %0d lines after a correction a clean line still takes %0d cycles",
                        2 * backlog + 1, out_latencies[corrected + 2 * backlog + 1]));
     end
+  endtask
+
+  // a clean line k cycles behind an isolated correction, for k across the cycles in which the
+  // corrected line leaves, so that at one k its first output beat is at c+7 of the clean line
+  task automatic behind_correction();
+    item_t item;
+    int base;
+    bit met;
+    string exits;
+    base = out_first_cycles.size();
+    for (int k = 20; k <= 32; k++) begin
+      item = stimulus::device_error(6'd0, random_source::below(8));
+      item.pre_idle = 16'd40;
+      send(item);
+      item = stimulus::line(6'd0);
+      item.pre_idle = 16'(k - 2);
+      send(item);
+    end
+    drain();
+    met = 1'b0;
+    exits = "";
+    for (int i = base; i + 1 < out_first_cycles.size(); i += 2) begin
+      met |= out_first_cycles[i] == out_first_cycles[i + 1] - out_latencies[i + 1] + 7;
+      exits = {exits, $sformatf(" c+%0d", out_latencies[i + 1])};
+    end
+    $display("latency: clean lines 20 to 32 cycles behind a correction leave at%s", exits);
+    if (!met)
+      fail("latency: no clean line met a corrected line leaving in its cycle c+7");
   endtask
 
   // dead device: every line corrected in one device
@@ -2542,6 +2975,8 @@ module hagetmau_ecu_tb;
     log_read_all("full log");
     expect_register(REG_LOG_STATUS, 32'h100, "LOG_STATUS after reading a full log");
     log_clear();
+    log_boundary();
+    log_clear();
 
     // reads while events arrive, slow and at full rate
     for (int i = 0; i < 400; i++) begin
@@ -2562,8 +2997,6 @@ module hagetmau_ecu_tb;
     end
     drain();
     log_slow_ok = 1'b0;
-    ring_read(REG_LOG_STATUS, status);
-    log_overflow = status[8];
     log_read_all("reads while events arrive");
     log_clear();
 
@@ -2597,9 +3030,89 @@ module hagetmau_ecu_tb;
     join
     drain();
     log_slow_ok = 1'b0;
-    ring_read(REG_LOG_STATUS, status);
-    log_overflow = status[8];
     log_read_all("ring and log, random traffic");
+  endtask
+
+  // the drop rule at 128 entries. Stray pads every cycle from 48 entries on keep a LOG_DATA_HI
+  // read waiting behind the writes until the log is full, so it frees an entry in the cycle of
+  // the first drop, and the pad that enters the queue in that cycle leaves into the freed entry.
+  // Then two events enter the queue together with 127 entries held.
+  task automatic log_boundary();
+    item_t  item;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint at;
+    longint verdict;
+    longint trial;
+    int     base;
+    event_t pair[$];
+    event_t pads[$];
+    event_t dropped[$];
+
+    for (int i = 0; i < 48; i++)
+      send(stimulus::stray_pad(6'(i)));
+    drain();
+    ring_read(REG_LOG_DATA_LO, low);
+    at = cycle;
+    log_found_maybe.delete();
+    log_slow_ok = 1'b1;
+    log_streaming = 1'b1;
+    fork
+      while (log_streaming) begin
+        if (send_queue.size() < 2)
+          send(stimulus::stray_pad(6'(random_source::below(64))));
+        @(tick);
+      end
+    join_none
+    steps(4);
+    ring_read(REG_LOG_DATA_HI, high);
+    log_entry_read({high, low}, at);
+    steps(20);
+    log_streaming = 1'b0;
+    drain();
+    log_slow_ok = 1'b0;
+    dropped = log_recent.find(e) with (e.code == EVENT_STRAY_PAD && !e.kept);
+    expect_register(REG_LOG_STATUS, 32'h180, "LOG_STATUS after a read under stray pads");
+    log_pop();
+    expect_register(REG_LOG_STATUS, 32'h17f, "LOG_STATUS with 127 entries");
+
+    // a corrected line whose select meets the verdict of a parity-device line 22 cycles behind it
+    base = out_first_cycles.size();
+    item = stimulus::device_error(6'd11, random_source::below(8));
+    item.pre_idle = 16'd40;
+    send(item);
+    item = stimulus::line(6'd11);
+    item.error = ERROR_PARITY;
+    item.pattern = random_source::error_nibbles();
+    item.pre_idle = 16'd20;
+    send(item);
+    drain();
+    trial = out_first_cycles[base] - 2;
+    verdict = out_first_cycles[base + 1] - out_latencies[base + 1] + 7;
+    if (trial != verdict)
+      fail($sformatf("ring_log: the two events entered the log's queue in cycles %0d and %0d, not together",
+                     trial, verdict));
+    expect_register(REG_LOG_STATUS, 32'h180, "LOG_STATUS after two events at 127 entries");
+    log_read_all("log at 128 entries");
+
+    pads = log_found_maybe.find(e) with (e.code == EVENT_STRAY_PAD);
+    if (pads.size() != 1) begin
+      fail($sformatf("ring_log: %0d stray pads written after the log filled, not one", pads.size()));
+    end else begin
+      dropped = dropped.find(e) with (e.leave_last == pads[0].arrive);
+      if (dropped.size() != 1)
+        fail($sformatf("ring_log: the stray pad written after the log filled entered the queue in cycle %0d, when no pad was dropped",
+                       pads[0].arrive));
+      else
+        $display("ring_log: with 128 entries held, the stray pad of cycle %0d entered the queue in cycle %0d, when the pad before it was dropped, and was written as it left in cycle %0d",
+                 pads[0].origin, pads[0].arrive, pads[0].leave_first);
+    end
+    pair = log_found_maybe.find(e) with (e.code == EVENT_CORRECTED || e.code == EVENT_PARITY_DEVICE);
+    if (pair.size() != 1)
+      fail($sformatf("ring_log: %0d of the two events that met 127 entries were written, not one", pair.size()));
+    else
+      $display("ring_log: of a CORRECTED and a PARITY_DEVICE event entering the queue in cycle %0d with 127 entries, %s was written, out of the queue in cycle %0d",
+               verdict, event_name(pair[0].code), pair[0].leave_first);
   endtask
 
   // memory bist
