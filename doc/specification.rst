@@ -731,7 +731,7 @@ After the tree is built, the port budgets are read again against the registers' 
 
 In shift, ``test_mode`` holds every ICG open by its test input, and OpenSTA then passes no clock edge through the ICG, which would leave the gated registers untimed in the flow. The flow therefore lets ``scan_en`` and ``test_mode`` switch when it repairs shift, which times the shift and capture paths together, while sign-off reads the shift SDC as written.
 
-``scan_en`` reaches the SE pin of every scan flip-flop (14,352), and ``scan_en`` or ``test_mode``, through one OR gate, the SE pin of every clock gate (1,112 after the split). Both nets are built as buffer trees by place before the clock tree (``flow/test_tree.tcl``), in place of the buffers that placement's repair put in. The loads are halved at the median of the longer side until each group holds at most 16 loads within 24 um (x plus y), and each group gets a BUFx4 at its centre. The leaf buffers are grouped again, at most 8 within 70 um under a BUFx8, and then at most 8 under a BUFx12f, up to one buffer at the top, which the port buffer (BUFx4) or the OR gate drives. The trees' nets and buffers are marked dont_touch, so that no later repair rebuilds them from its own estimate of the wires. Before, ``repair_design`` buffered these nets in every stage and again in the ECO round, whose last buffer drove 49 clock gates at 0.326 ns after routing, against the limit of 0.32 ns (run F7). With leaf groups this small, the worst test-enable pin read 141.6 ps at placement parasitics in shift at the slow corner, at the top buffer's input, and every leaf stayed under 150 ps, so routing can lengthen the wires by half again without coming near the limit.
+``scan_en`` reaches the SE pin of every scan flip-flop (14,352), and ``scan_en`` or ``test_mode``, through one OR gate, the SE pin of every clock gate (1,112 after the split). Both nets are built as buffer trees by place before the clock tree (``flow/test_tree.tcl``), in place of the buffers that placement's repair put in. The loads are halved at the median of the longer side until each group holds at most 16 loads within 24 um (x plus y), and each group gets a BUFx4 at its centre. The leaf buffers are grouped again, at most 8 within 70 um under a BUFx8, and then at most 8 under a BUFx12f, up to one buffer at the top, which the port buffer (BUFx4) or the OR gate drives. The trees' nets and buffers are marked dont_touch, so that no later repair rebuilds them from its own estimate of the wires. ``global_connect`` skips dont_touch cells, so the final stage ties their supply pins itself, and it renames the trees' nets, which carry their buffers' names, so that the netlist can be read back. Before, ``repair_design`` buffered these nets in every stage and again in the ECO round, whose last buffer drove 49 clock gates at 0.326 ns after routing, against the limit of 0.32 ns (run F7). With leaf groups this small, the worst test-enable pin read 141.6 ps at placement parasitics in shift at the slow corner, at the top buffer's input, and every leaf stayed under 150 ps, so routing can lengthen the wires by half again without coming near the limit.
 
 Hold at global route and in the ECO round is repaired in the functional mode with ``scan_en``, ``test_mode`` and the BIST select free, so that the shift and march test paths get the same 5 ps margin as the functional ones. With them held by case analysis, run F7 reached sign-off with hold at the fast corner of 0.4 ps in shift and 0.8 ps in bist, against 1.2 ps in func.
 

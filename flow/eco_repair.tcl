@@ -24,6 +24,36 @@ proc port_launch_offsets {} {
   return $offsets
 }
 
+# Setup slack at an endpoint as sign-off will read it: the later launch
+# above takes the same amount from the setup of port paths here, so it is
+# given back to them (run F8: the u_keys.hold_data pins, fed from key_data,
+# read 17 to 35 ps here and kept 2 to 9 ps of their hold miss, since each
+# delay cell would take 36 ps). The twenty worst paths are read, and a
+# later path counts at its own slack.
+proc port_setup_slack {pin offsets} {
+  set paths [find_timing_paths -path_delay max -to [get_pins $pin] \
+    -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    set clock [get_property $path startpoint_clock]
+    if {[get_property $start is_port] && $clock ne "" && [dict exists $offsets [get_name $clock] slow]} {
+      set slack [expr {$slack + max(0.0, [dict get $offsets [get_name $clock] slow])}]
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {[llength $paths] == 20} {
+    set worst [expr {min($worst, [get_property [lindex $paths end] slack])}]
+  }
+  return $worst
+}
+
 # Hold on paths from input ports, to the margin plus the later launch above,
 # by a delay cell ahead of each endpoint that misses it. An endpoint whose
 # setup slack would not take the cell is left and reported.
@@ -71,7 +101,7 @@ proc repair_port_hold {margin rounds} {
       }
       # one cell per round: the least that covers the miss, or the largest
       # that setup allows
-      set setup [get_property [get_pins $pin] slack_max]
+      set setup [port_setup_slack $pin $offsets]
       set cell ""
       foreach {name hold_ps setup_ps} $cells {
         if {$setup_ps > $setup} {

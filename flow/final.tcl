@@ -12,6 +12,37 @@ foreach vt $::env(VT_LIST) {
 }
 filler_placement $fill
 global_connect
+
+# global_connect leaves dont_touch cells alone, among them the buffers of the
+# test-enable trees (flow/test_tree.tcl): run F8's first final database had
+# 1,427 of them on no supply net
+set tied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" || [$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set supply [dict get {POWER VDD GROUND VSS} [$iterm getSigType]]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect [$block findNet $supply]
+    $inst setDoNotTouch $kept
+    incr tied
+  }
+}
+puts "supply pins tied after global_connect: $tied"
+
+# A net named like a cell can't be read back from the netlist (Yosys: cannot
+# add cell, a signal with the same name exists). The test-enable trees gave
+# their buffers and nets the same names in run F8.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from cells: $renamed"
 check_placement
 
 write_db $build/6_final.odb
