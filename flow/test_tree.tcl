@@ -97,7 +97,7 @@ proc build_test_tree {name root_net levels} {
     set index 0
     foreach group $groups {
       set buffer [odb::dbInst_create $block $master ${name}_tree_${level}_$index]
-      set net [odb::dbNet_create $block ${name}_tree_${level}_$index]
+      set net [odb::dbNet_create $block ${name}_tree_${level}_${index}_net]
       [$buffer findITerm Y] connect $net
       set sx 0
       set sy 0
@@ -128,6 +128,8 @@ proc build_test_tree {name root_net levels} {
   [lindex $children 0] connect $root_net
   lappend tree_nets $root_net
 
+  # supplies first, since global_connect skips dont_touch cells
+  global_connect
   foreach net $tree_nets {
     $net setDoNotTouch 1
   }
