@@ -277,6 +277,33 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - routing, drc and lvs clean; electrical 8 to 18 test-enable pins up to 0.3262 ns on one net
      - cell area 12,021 um2, 701,175 um of wire, 48.18 mW
      - :doc:`fourth_full_pass`
+   * - F8, test-enable trees by place before the clock tree, hold in every mode, strips in the main routing (commit 9b89454)
+     - routed database, no marker after the seventh pass
+     - global route -2.5 (port paths, RSZ-0062)
+     - -3.3
+     - +5.2 at global route
+     - 0
+     - 22,832 markers after the first pass, then 3,485, 2,430, 84, 6, 6 and none; 5,667 s
+     - 17,560 um2 at global route, 1,427 tree buffers
+     - :doc:`fifth_full_pass`
+   * - F8, ECO round on changed nets only, port hold weighed as sign-off reads it (commit 37a3435)
+     - ECO database, routed in two router sessions (one stopped on DRT-1231)
+     - own extraction -21.0, -11.2 after the round on port paths
+     -
+     - +0.84, +5.07 after 12 delay cells and 79 on port paths
+     - 0
+     - 1,907 markers after the first pass of the second session, 106, 49, 2, 2, then none after the sixth; 3,464 s
+     - 190 cells new or resized, 381 nets routed again
+     - :doc:`fifth_full_pass`
+   * - F8, whole sign-off run (``make signoff``)
+     - sign-off: FAIL only on the electrical pending row, which nothing failed under; 28 checks passed
+     - setup +8.4 (SS)
+     - 0
+     - +5.1 (FF, every mode)
+     - 0
+     - routing, drc and lvs clean; no slew or capacitance miss
+     - cell area 12,078 um2, 707,919 um of wire, 48.24 mW
+     - :doc:`fifth_full_pass`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 
