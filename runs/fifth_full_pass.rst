@@ -1,7 +1,7 @@
 Fifth full pass
 ===============
 
-Run F8 is the first closure run. It starts from F1's placement, as F3 to F7 did, and takes the flow of commit 9b89454 through the clock tree, global and detailed routing, the ECO round and the whole sign-off run, in ``build/flow`` at four threads (ten for the router).
+Run F8 is the first closure run. It starts from F1's placement, as F3 to F7 did, and takes the flow of commit 9b89454 through the clock tree and global and detailed routing, and that of commit 37a3435 (the round's port hold and the final stage, both changed during the run, as told below) through the ECO round, the final views and the whole sign-off run, in ``build/flow`` at four threads (ten for the router).
 
 What changed after F7
 ---------------------
@@ -86,7 +86,7 @@ The ECO round
 * Hold, with the test inputs and the BIST select free, found 14 endpoints from -0.9 ps, among them a write address of ``u_hold_1`` and scan inputs of the store, and inserted 12 delay cells. The port paths took 79 delay cells in three rounds, and none was left. After the round the flow read hold at +5.07 ps in every mode and setup at -11.2 ps, on port paths.
 * 190 cells were new or resized, and 381 nets lost their wires (5,172 in F7's second round). The router found 415 nets to route; which step had cleared the other 34 was not read.
 
-The round's repair took 291 seconds. The router ran in two sessions, 3,464 seconds in all. The first stopped with DRT-1231 on ``u_ingress.beat_data[24]`` (SE) as its first pass began, on ``scan_en_tree_0_40``, a leaf of the test tree that the round had not touched and that still had its wires; that net then lost its wires and make started the router again. The cell sits in the second row from the south edge between other ``beat_data`` flip-flops, with no new cell in its row within 6 um. The second session went from 1,907 markers after its first pass (18.5 minutes) to 106 (18.3 minutes), 49, 2, 2 and none after its sixth pass, and wrote ``5_3_eco.odb`` with the strips taken out. Its first two passes, in which the router routes only the nets without wires but walks the whole die, took 37 of its 42 minutes.
+The round's repair took 291 seconds. The router ran in two sessions, 3,464 seconds in all. The first stopped with DRT-1231 on ``u_ingress.beat_data[24]`` (SE) as its first pass began, on ``scan_en_tree_0_40``, a leaf of the test tree that the round had not touched and that still had its wires; that net then lost its wires and make started the router again. The cell sits in the second row from the south edge between other ``beat_data`` flip-flops. The 75 cells within 3 um of it along its row and in the rows above and below are the same, in master and place, in the routed and the ECO databases (read from both after the run), so neither its net nor its neighbourhood had changed. The second session went from 1,907 markers after its first pass (18.5 minutes) to 106 (18.3 minutes), 49, 2, 2 and none after its sixth pass, and wrote ``5_3_eco.odb`` with the strips taken out. Its first two passes, in which the router routes only the nets without wires but walks the whole die, took 37 of its 42 minutes.
 
 The final stage found two faults of the test trees. ``global_connect`` leaves dont_touch cells alone (ODB-0383), so the 1,427 tree buffers were on no supply net, and their nets had the same names as the buffers, which the netlist can't carry (Yosys: cannot add cell ``scan_en_tree_0_0``, a signal of that name exists). The first sign-off run on that final database stopped in rtl, structure, crossings and equiv on the netlist and failed grid on the 2,854 supply pins, and was stopped. The final stage (``flow/final.tcl``) now ties every supply pin left off a net to VDD or VSS, lifting dont_touch for the connection, and renames a net that has a cell's name: 2,854 pins and 1,427 nets in F8. After F8, ``flow/test_tree.tcl`` was changed at the cause: the trees' nets now end in ``_net``, the names that the final stage gave F8's, and the buffers join the supplies before they are marked dont_touch. A session on F1's placement with the changed script found no supply pin open, no net named like a cell and the same slews as before; the change has not been through the tree stage of a run, routing or sign-off. The final stage's repair stays as a guard and has nothing to do on a database of the changed script.
 

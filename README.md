@@ -35,7 +35,7 @@ The RTL is frozen. A later change to it needs a reason from a timing or layout r
 
 Closed: the specification, interface and review table (second review's cases S6 and S7 included, each with a directed test); the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist, under the lock's limits; the flow through global routing with scan chains (stitched again in the clock trees' order), test-enable trees by place, clock trees and repair at both corners in every mode; the outline at 204 x 165 um; detailed routing to no marker; an ECO round on the routed database that repairs slew, setup and hold in every mode and reroutes only the changed cells' nets; the hand-off views (`make handoff`) and the integration notes (`doc/integration.rst`).
 
-Open: the design is not signed off. The whole sign-off run of F8 ended in SIGNOFF FAIL with 28 checks passed, lvs, drc, routing, slack, clocks, ir, power, gatesim, sdc and record among them. Its one failure was electrical's pending row for the test-enable slew misses, which nothing failed under any more; the row is removed, so `signoff/pending` is empty, and a second whole run on the same final database was started to confirm the verdict (`runs/fifth_full_pass.rst`). The layout check, the scan shift and the reset simulation pass on F8's final database and netlist. Setup at SS is +8.4 ps, below F7's +13.3 ps, on a port path that took a delay cell for hold. `make signoff` has not yet run from a clean checkout in one session: F8 started from F1's placement in a kept build folder, and its ECO round and final stage each ran twice. The ECO round still walks the whole die in the router's first two passes (42 minutes in F8), and its router stopped once on a pin without an access point (DRT-1231), whose cause is not known.
+Open: the design is not signed off. The whole sign-off run of F8 ended in SIGNOFF FAIL with 28 checks passed, lvs, drc, routing, slack, clocks, ir, power, gatesim, sdc and record among them. Its one failure was electrical's pending row for the test-enable slew misses, which nothing failed under any more; the row is removed, so `signoff/pending` is empty, and a second whole run on the same final database was started to confirm the verdict (`runs/fifth_full_pass.rst`). The layout check, the scan shift and the reset simulation pass on F8's final database and netlist. Setup at SS is +8.4 ps, below F7's +13.3 ps, on a port path that took a delay cell for hold. Since F8, `flow/test_tree.tcl` names the trees' nets apart from their buffers and joins the buffers to the supplies itself, which F8's final stage did for it; that change has not been through a run. `make signoff` has not yet run from a clean checkout in one session: F8 started from F1's placement in a kept build folder, and its ECO round and final stage each ran twice. The ECO round still walks the whole die in the router's first two passes (42 minutes in F8), and its router stopped once on a pin without an access point (DRT-1231), whose cause is not known.
 
 ## Use
 
