@@ -431,11 +431,11 @@ The kit gives the three SRAM macros (``fakeram7_64x256``, ``fakeregfile_64x64`` 
 Not signed off
 --------------
 
-The whole sign-off run of the final database ended in SIGNOFF FAIL, with 28 checks passed, among them slack (setup and hold met in every mode and corner), drc, lvs, routing, clocks, ir, power, gatesim and sdc. Electrical was the one check that failed:
+The first whole sign-off run of the final database ended in SIGNOFF FAIL, with 28 checks passed, among them slack (setup and hold met in every mode and corner), drc, lvs, routing, clocks, ir, power, gatesim and sdc. Electrical was the one check that failed:
 
 * Electrical found no pin above the slew or capacitance limit in any mode or corner, the test-enable pins included, and failed only because its pending row, kept for the slew misses of run F7, had nothing left under it.
 * Sdc passed all 33 of its items, because the limits were copied from the lock, which states the budgets, drivers and loads of every port in every mode (commit 4107208), and the sdc rows of ``signoff/pending`` were removed before the run.
 
-The electrical row has since been removed, so ``signoff/pending`` is empty, and a second whole run with the row removed was started to confirm. No single ``make signoff`` from a clean checkout has been run to the end, since run F8 started from the placement of run F1. The README's State section keeps the account of what is closed and open.
+The electrical row has since been removed, so ``signoff/pending`` is empty, and a second whole run on the same final database with the row removed read SIGNOFF PASS with 28 checks passed. No single ``make signoff`` from a clean checkout has been run to the end, since run F8 started from the placement of run F1. The README's State section keeps the account of what is closed and open.
 
 Setup is met by 8.4 ps at SS, on the port path from ``key_valid`` to ``u_keys.hold_data``, and hold by 5.1 ps at FF in every mode, on a scan path of the syndrome store. DRC ran the kit's deck on 72 of the die's 357 windows, and set aside 93,462 markers in 15 rules that stock blocks break too. The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. No test patterns, dynamic drop or electromigration limit were run.

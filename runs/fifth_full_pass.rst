@@ -112,7 +112,17 @@ Sign-off
 
 The worst slew is 0.2936 ns at SS, on the input of one of the round's port delay cells; no test-enable pin is among the worst. Power 48.24 mW (clock 7.27 mW, macros 18.32 mW), static drop VDD 1.09% and VSS 1.29%, cell area 12,078 um2, 707,919 um of wire and 883,026 vias, 74,599 cells placed, utilization 53.5% by sign-off's count, clock skew 46.7 ps, port skew 27.7 ps, clock latency 284 ps at SS, worst clock-pin slew 50.6 ps. The record held (every figure within 2% of ``runs/signoff.csv``).
 
-The one failure is the pending row itself: the test-enable trees left no slew miss to stand under it. The row was removed (``signoff/pending`` is now empty), and a second whole run with ``--record`` (``build/signoff/full_pass``) was started on the same final database.
+The one failure is the pending row itself: the test-enable trees left no slew miss to stand under it. The row was removed (``signoff/pending`` is now empty), and a second whole run with ``--record`` on the same final database (``build/signoff/full_pass``, eight jobs, from 17:47, 49 minutes) read::
+
+   SIGNOFF PASS hagetmau_ecu: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+   PASS  lock, placement, size, structure, grid, design, equiv, crossings, lvs, parasitics,
+         electrical (19 of 19), slack (54 of 54), corners, coverage, bench, macros, power, ir,
+         routing, drc, gatesim, rtl, mutants, constrained, clocks, sdc, exceptions, goals
+   N/A   record      18 figures were written to runs/signoff.csv, not compared
+
+with the same figures as the first run. ``runs/signoff.csv`` is renewed from it: cell area 11,867.9 to 12,078.1 um2, hold slack 0.89 to 5.09 ps, power 48.18 to 48.24 mW, setup slack 14.5 to 8.4 ps and wire length 701,092 to 707,919 um; the other thirteen figures are unchanged. This is the first whole run of the command to pass at every check.
 
 The project's own checks after the command passed on the final database and netlist: the layout check (utilization 54.5% by the project's count, SLVT 404 of 74,599 cells, chains traced), the scan shift simulation (16 chains, 14,352 flip-flops) and the reset simulation.
 

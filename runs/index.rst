@@ -304,6 +304,15 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - routing, drc and lvs clean; no slew or capacitance miss
      - cell area 12,078 um2, 707,919 um of wire, 48.24 mW
      - :doc:`fifth_full_pass`
+   * - F8, second whole sign-off run with the pending row removed and ``--record``
+     - sign-off: PASS, 28 checks passed; ``runs/signoff.csv`` renewed
+     - setup +8.4 (SS)
+     - 0
+     - +5.1 (FF, every mode)
+     - 0
+     - as the first run
+     - as the first run
+     - :doc:`fifth_full_pass`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 

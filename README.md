@@ -16,7 +16,7 @@ Both pictures are the final database of run F8 (flow of commit 37a3435). On the 
 | clean latency, last beat in to first beat out | at most 9 cycles | 8 with nothing ahead; every clean line within c+8 or two cycles after the first beat of the line before it | bench, latency |
 | corrected line rate | 64/N cycles (16 at N = 4) | 16 | bench, dead_device |
 | trial engines N | 4 or 8, nearest 50,000 cells | 4 (59,576 cells against 61,214 at N = 8, flat trial synthesis; 64,232 in the flow) | first synthesis |
-| setup slack at SS, func, 1.0 GHz | 0 or more | +8.4 ps (func and bist, a port path into the key-load register; F7: +13.3 ps) | F8, whole sign-off run |
+| setup slack at SS, func, 1.0 GHz | 0 or more | +8.4 ps (func and bist, a port path into the key-load register; F7: +13.3 ps) | F8, whole sign-off runs (SIGNOFF PASS) |
 | hold slack, every mode | 0 or more | +5.1 ps at FF, +11.5 ps at TT, +15.7 ps at SS, the same in func, shift and bist (F7: +0.4 ps at FF in shift) | F8, whole sign-off run |
 | slew and capacitance | within the cells' limits | no pin over in any mode or corner; worst slew 0.2936 ns against 0.32 ns (F7: 8 to 18 test-enable pins over) | F8, whole sign-off run |
 | static IR drop at 1.25 times the workload's power | at most 3% (2.4% at the workload's power) | VDD 1.09%, VSS 1.29% at the sustained run's power (48.24 mW, macros 18.3 mW) | F8, whole sign-off run |
@@ -27,7 +27,7 @@ Both pictures are the final database of run F8 (flow of commit 37a3435). On the 
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, CI |
 | line and branch coverage | 90% | 100% of lines, 99.75% of branches | sign-off coverage |
 
-Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect. The slack, slew, drop and power figures come from the whole sign-off run of F8, on the final database of commit 37a3435's flow (`runs/fifth_full_pass.rst`).
+Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect. The slack, slew, drop and power figures come from the whole sign-off runs of F8 (the second one SIGNOFF PASS), on the final database of commit 37a3435's flow (`runs/fifth_full_pass.rst`).
 
 ## State
 
@@ -35,7 +35,7 @@ The RTL is frozen. A later change to it needs a reason from a timing or layout r
 
 Closed: the specification, interface and review table (second review's cases S6 and S7 included, each with a directed test); the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist, under the lock's limits; the flow through global routing with scan chains (stitched again in the clock trees' order), test-enable trees by place, clock trees and repair at both corners in every mode; the outline at 204 x 165 um; detailed routing to no marker; an ECO round on the routed database that repairs slew, setup and hold in every mode and reroutes only the changed cells' nets; the hand-off views (`make handoff`) and the integration notes (`doc/integration.rst`).
 
-Open: the design is not signed off. The whole sign-off run of F8 ended in SIGNOFF FAIL with 28 checks passed, lvs, drc, routing, slack, clocks, ir, power, gatesim, sdc and record among them. Its one failure was electrical's pending row for the test-enable slew misses, which nothing failed under any more; the row is removed, so `signoff/pending` is empty, and a second whole run on the same final database was started to confirm the verdict (`runs/fifth_full_pass.rst`). The layout check, the scan shift and the reset simulation pass on F8's final database and netlist. Setup at SS is +8.4 ps, below F7's +13.3 ps, on a port path that took a delay cell for hold. Since F8, `flow/test_tree.tcl` names the trees' nets apart from their buffers and joins the buffers to the supplies itself, which F8's final stage did for it; that change has not been through a run. `make signoff` has not yet run from a clean checkout in one session: F8 started from F1's placement in a kept build folder, and its ECO round and final stage each ran twice. The ECO round still walks the whole die in the router's first two passes (42 minutes in F8), and its router stopped once on a pin without an access point (DRT-1231), whose cause is not known.
+Open: the design is not signed off by the project's own rule, which asks for one `make signoff` from a clean checkout. The whole sign-off run on F8's final database passes: SIGNOFF PASS with 28 checks passed, after the first run had failed only on electrical's pending row for slew misses that F8 no longer has; that row is removed and `signoff/pending` is empty, and `runs/signoff.csv` is renewed from the passing run (`runs/fifth_full_pass.rst`). The layout check, the scan shift and the reset simulation pass on F8's final database and netlist. Setup at SS is +8.4 ps, below F7's +13.3 ps, on a port path that took a delay cell for hold. Since F8, `flow/test_tree.tcl` names the trees' nets apart from their buffers and joins the buffers to the supplies itself, which F8's final stage did for it; that change has not been through a run. `make signoff` has not yet run from a clean checkout in one session: F8 started from F1's placement in a kept build folder, and its ECO round and final stage each ran twice. The ECO round still walks the whole die in the router's first two passes (42 minutes in F8), and its router stopped once on a pin without an access point (DRT-1231), whose cause is not known.
 
 ## Use
 
