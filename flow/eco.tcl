@@ -45,23 +45,32 @@ if {$held} {
 }
 
 # The margins stand for the difference between this session's extraction and
-# sign-off's. Setup is repaired by sizing, threshold voltage and pin swaps
-# only: with buffering as well, run F7 stopped with RSZ-0074 (no tree from
-# the global routes of a routed net).
-repair_timing -setup -setup_margin 10 -repair_tns 100 \
+# sign-off's, and for the rerouting of the changed nets. Setup is repaired to
+# 16 ps: at 10 ps, run F8's worst register path kept 10.6 ps here and 9.8 ps
+# at sign-off (u_trial.finish_valid to u_trial.select_syndrome[57]), under
+# the 13.3 ps that closure keeps; at 16 ps, a session on F8's routed database
+# left no register path under 16.7 ps. Setup is repaired by sizing, threshold
+# voltage and pin swaps only: with buffering as well, run F7 stopped with
+# RSZ-0074 (no tree from the global routes of a routed net).
+repair_timing -setup -setup_margin 16 -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # Hold in every mode, with the test inputs and the bist select free as at
-# global route (flow/hold.tcl), ports included
+# global route (flow/hold.tcl), ports included. A port path's delay cell goes
+# where its hold path has the most setup slack and keeps 15 ps of setup (run
+# F8 put two at u_keys.hold_data[214]/D and kept 8.4 ps at sign-off; a
+# session on F8's routed database put 48 of its 79 cells ahead of the
+# endpoint, and its worst port path read 15.8 ps as sign-off reads it).
 lassign [bist_select] select_pin select_bist_value
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_hold 5 5
-repair_port_hold 5 3
+repair_port_hold 5 15 5
 report_worst_slack -min
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_case_analysis [expr {!$select_bist_value}] $select_pin
 report_worst_slack -max
 report_worst_slack -min
+report_signoff_setup
 
 # Only new and resized cells move in legalization, and only their nets lose
 # their wires, so that the rest of the routing stands.

@@ -24,14 +24,14 @@ proc port_launch_offsets {} {
   return $offsets
 }
 
-# Setup slack at an endpoint as sign-off will read it: the later launch
+# Setup slack through a pin as sign-off will read it: the later launch
 # above takes the same amount from the setup of port paths here, so it is
 # given back to them (run F8: the u_keys.hold_data pins, fed from key_data,
 # read 17 to 35 ps here and kept 2 to 9 ps of their hold miss, since each
 # delay cell would take 36 ps). The twenty worst paths are read, and a
 # later path counts at its own slack.
 proc port_setup_slack {pin offsets} {
-  set paths [find_timing_paths -path_delay max -to [get_pins $pin] \
+  set paths [find_timing_paths -path_delay max -through [get_pins $pin] \
     -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint]
   if {[llength $paths] == 0} {
     return 1e9
@@ -54,10 +54,65 @@ proc port_setup_slack {pin offsets} {
   return $worst
 }
 
+# The worst setup paths as sign-off will read them, port paths given the
+# later launch back as above: a path of each of the ten worst endpoints out
+# of two hundred read, and the least slack among them.
+proc report_signoff_setup {} {
+  set offsets [port_launch_offsets]
+  set rows {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    set clock [get_property $path startpoint_clock]
+    if {[get_property $start is_port] && $clock ne "" && [dict exists $offsets [get_name $clock] slow]} {
+      set slack [expr {$slack + max(0.0, [dict get $offsets [get_name $clock] slow])}]
+    }
+    lappend rows [list $slack [get_full_name $start] [get_full_name [get_property $path endpoint]]]
+  }
+  set rows [lsort -real -index 0 $rows]
+  foreach row [lrange $rows 0 9] {
+    lassign $row slack start end
+    puts "eco: setup [format %.2f $slack] ps as sign-off reads it, $start to $end"
+  }
+}
+
+# The cell inputs on the worst hold path to an endpoint at a corner, from
+# the endpoint back towards the port, each with its setup slack as above.
+# A delay cell at any of them delays that hold path; one off the endpoint
+# delays only the branch that the hold path takes, which can leave the
+# endpoint's slow path alone (run F8: key_valid's path to
+# u_keys.hold_data[214] kept 8.4 ps of setup at sign-off behind two delay
+# cells at the D pin, put there for the hold path from key_data).
+proc hold_path_inputs {endpoint corner offsets} {
+  set path [lindex [find_timing_paths -path_delay min -corner $corner \
+    -to [get_pins $endpoint] -group_path_count 1 -endpoint_path_count 1] 0]
+  set inputs {}
+  if {$path eq ""} {
+    return $inputs
+  }
+  foreach point [lreverse [get_property $path points]] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[lsearch -exact -index 0 $inputs $name] < 0} {
+      lappend inputs [list $name [port_setup_slack $name $offsets]]
+    }
+  }
+  return $inputs
+}
+
 # Hold on paths from input ports, to the margin plus the later launch above,
-# by a delay cell ahead of each endpoint that misses it. An endpoint whose
-# setup slack would not take the cell is left and reported.
-proc repair_port_hold {margin rounds} {
+# by a delay cell on the hold path: at the cell input on it with the most
+# setup slack, the one nearest the endpoint among equals, keeping setup_keep
+# ps of setup after the cell. An endpoint whose setup would not take a cell
+# anywhere on its hold path is left and reported.
+proc repair_port_hold {margin setup_keep rounds} {
   set offsets [port_launch_offsets]
   puts "eco: port launch later than the mean by $offsets ps"
   set inputs [all_inputs -no_clocks]
@@ -71,6 +126,7 @@ proc repair_port_hold {margin rounds} {
     HB4xp67_ASAP7_75t_R 35 95
   }
   set inserted 0
+  set upstream 0
   set skipped {}
   for {set round 0} {$round < $rounds} {incr round} {
     set deficits {}
@@ -85,8 +141,8 @@ proc repair_port_hold {margin rounds} {
           }
           set pin [get_full_name [get_property $path endpoint]]
           set deficit [expr {$needed - [get_property $path slack]}]
-          if {![dict exists $deficits $pin] || [dict get $deficits $pin] < $deficit} {
-            dict set deficits $pin $deficit
+          if {![dict exists $deficits $pin] || [lindex [dict get $deficits $pin] 0] < $deficit} {
+            dict set deficits $pin [list $deficit $corner]
           }
         }
       }
@@ -95,16 +151,37 @@ proc repair_port_hold {margin rounds} {
       break
     }
     set fixed 0
-    dict for {pin deficit} $deficits {
+    set deferred 0
+    set touched {}
+    dict for {pin miss} $deficits {
+      lassign $miss deficit corner
       if {$pin in $skipped} {
         continue
       }
+      # the input with the most setup slack; a pin that an earlier cell of
+      # this round already delays is read again next round
+      set best ""
+      set best_setup ""
+      foreach candidate [hold_path_inputs $pin $corner $offsets] {
+        lassign $candidate name setup
+        if {$name in $touched} {
+          set best ""
+          break
+        }
+        if {$best eq "" || $setup > $best_setup} {
+          set best $name
+          set best_setup $setup
+        }
+      }
+      if {$best eq ""} {
+        incr deferred
+        continue
+      }
       # one cell per round: the least that covers the miss, or the largest
-      # that setup allows
-      set setup [port_setup_slack $pin $offsets]
+      # that setup allows with setup_keep left
       set cell ""
       foreach {name hold_ps setup_ps} $cells {
-        if {$setup_ps > $setup} {
+        if {$setup_ps + $setup_keep > $best_setup} {
           break
         }
         set cell $name
@@ -114,20 +191,24 @@ proc repair_port_hold {margin rounds} {
       }
       if {$cell eq ""} {
         lappend skipped $pin
-        puts "eco: hold on $pin misses by [format %.1f $deficit] ps, setup slack [format %.1f $setup] ps: left"
+        puts "eco: hold on $pin misses by [format %.1f $deficit] ps, setup slack [format %.1f $best_setup] ps at $best: left"
         continue
       }
       incr inserted
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+      if {$best ne $pin} {
+        incr upstream
+      }
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $best] \
         -buffer_name eco_port_hold_$inserted -net_name eco_port_hold_net_$inserted
+      lappend touched $best
       incr fixed
     }
-    puts "eco: port hold round $round: [dict size $deficits] endpoints below the margin, $fixed delay cells"
-    if {$fixed == 0} {
+    puts "eco: port hold round $round: [dict size $deficits] endpoints below the margin, $fixed delay cells, $deferred to read again"
+    if {$fixed == 0 && $deferred == 0} {
       break
     }
   }
-  puts "eco: $inserted delay cells on port paths, [llength $skipped] endpoints left"
+  puts "eco: $inserted delay cells on port paths ($upstream ahead of the endpoint), [llength $skipped] endpoints left"
 }
 
 # Slew from the routed wires: repair_design buffers by its own estimate,
