@@ -203,11 +203,19 @@ check: $(BUILD)/4_place.odb
 # the test command: function checks, the flow through placement with its
 # own checks, and an early sign-off run on the placed database
 SIGNOFF_JOBS ?= 8
+# The function checks run beside synthesis and placement, which they don't
+# read, and their log is shown when both are done; the target fails if any
+# step failed.
 .PHONY: ci
 ci:
-	signoff run signoff/hagetmau_ecu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
-	$(MAKE) place report check
-	signoff run signoff/hagetmau_ecu.toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+	@mkdir -p build/signoff; status=0; \
+	signoff run signoff/hagetmau_ecu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS) \
+	  > build/signoff/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) place report check || status=1; \
+	wait $$function || status=1; \
+	cat build/signoff/ci-function.log; \
+	signoff run signoff/hagetmau_ecu.toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 # the whole sign-off: the flow to GDS, the command in full, then the
 # project's own checks on the final layout and netlist. Every step runs, and
