@@ -73,12 +73,26 @@ report_worst_slack -min
 report_signoff_setup
 
 # Only new and resized cells move in legalization, and only their nets lose
-# their wires, so that the rest of the routing stands.
+# their wires, so that the rest of the routing stands. A cell swapped to
+# another threshold voltage keeps its place and wires: the kit's L, R and SL
+# cells differ only in their implant layers. The release run rerouted the
+# 72-load net9044 for one such swap among its loads, and sign-off read 164 ps
+# into that load, most of it the new wire, where the round had read the old one.
 set changed {}
 set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  set kept 0
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    set kept [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]}]
+    if {$kept && $old ne $master} {
+      incr swapped
+    }
+  }
+  if {$kept} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -87,6 +101,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+puts "eco: $swapped cells swapped in threshold voltage keep their wires"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

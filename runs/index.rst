@@ -313,6 +313,33 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - as the first run
      - as the first run
      - :doc:`fifth_full_pass`
+   * - release 1.0, one ``make signoff`` from a clean checkout (commit 905c0dc): port hold cells where setup allows, ECO setup to 16 ps
+     - routed database, no marker after the seventh pass
+     - global route -2.5 (port paths, RSZ-0062)
+     -
+     - +5.2 at global route
+     - 0
+     - 23,026 markers after the first pass, then 3,513, 2,352, 114, 1, 1 and none; 6,073 s
+     - same synthesis and placement as F1, byte for byte
+     - :doc:`release_1_0`
+   * - release 1.0, ECO round
+     - ECO database, routed in two router sessions (one stopped on DRT-1231)
+     - own extraction -21.1, after the round 14.6 as sign-off reads it (port path)
+     -
+     - -0.76, +5.24 after 9 delay cells and 70 on port paths (48 ahead of the endpoint)
+     - 0
+     - 2,411 markers after the first pass of the second session, 214, 99, 9, 1, then none after the sixth; 4,531 s
+     - 197 cells new or resized, 410 nets routed again
+     - :doc:`release_1_0`
+   * - release 1.0, whole sign-off run (``make signoff``)
+     - INDEX_VERDICT
+     - INDEX_SETUP
+     - 0
+     - INDEX_HOLD
+     - 0
+     - INDEX_DRC
+     - INDEX_AREA
+     - :doc:`release_1_0`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 
