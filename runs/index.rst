@@ -332,13 +332,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 197 cells new or resized, 410 nets routed again
      - :doc:`release_1_0`
    * - release 1.0, whole sign-off run (``make signoff``)
-     - INDEX_VERDICT
-     - INDEX_SETUP
+     - sign-off: FAIL on slack only (one endpoint); 28 checks passed, the record among them
+     - setup -1.4 (SS, ``u_trial.select_residual[20]``)
      - 0
-     - INDEX_HOLD
+     - +5.0 (FF, every mode)
      - 0
-     - INDEX_DRC
-     - INDEX_AREA
+     - routing, drc and lvs clean; no slew or capacitance miss
+     - cell area 12,078 um2, 707,897 um of wire, 48.23 mW
      - :doc:`release_1_0`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.

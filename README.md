@@ -2,7 +2,7 @@
 
 Hagetmau-ECU is the MAC-guided error correction unit of a server processor's memory encryption controller, one per DDR5 subchannel. It checks every 64-byte line against its 56-bit MAC (a polynomial hash over GF(2^64) with stored key powers, xored with an AES pad), and when the MAC fails it runs one trial per data device on the parity syndrome. A single matching trial names the failed device, which is corrected; anything else is poisoned. Lines leave in arrival order. A register ring on its own 100 MHz clock reaches the status, an error log and the memory BIST. The block is one flat ASAP7 design at 1.0 GHz (SS, 0.63 V, 100 C) with eleven SRAM macros, on a fixed outline of 204 x 165 um, delivered to the chip as a hard macro.
 
-This is release 1.0, the release run of commit 905c0dc: one `make signoff` in a fresh clone with an empty build folder, then `make handoff` in the same clone (`runs/release_1_0.rst`). That run did not sign off: the whole sign-off run read SIGNOFF FAIL on one check, slack, where one register path misses setup at SS by 1.4 ps, and passed every other check. The block is therefore not signed off, release 1.0 is not made, and the views that `make handoff` built from that run's final database are the best routed database's, not signed-off ones.
+Release 1.0 was run from commit 905c0dc as one `make signoff` in a fresh clone with an empty build folder, then `make handoff` in the same clone (`runs/release_1_0.rst`). Every stage ran once with no manual step, but the run did not sign off. The whole sign-off run read SIGNOFF FAIL on one check, slack, where one register path misses setup at SS by 1.4 ps, and passed the other 28. Release 1.0 is therefore not signed off, and the views that `make handoff` built from that run's final database are those of the best routed database, not signed-off ones.
 
 | placement by unit | routed |
 |---|---|
@@ -12,13 +12,37 @@ Both pictures are the release run's final database. On the left the standard cel
 
 ## Targets and results
 
-TARGETS_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| line rate at the sustained load | at most 2.0 cycles a line | 2.0 | bench, sustained |
+| clean latency, last beat in to first beat out | at most 9 cycles | 8 with nothing ahead; every clean line within c+8 or two cycles after the first beat of the line before it | bench, latency |
+| corrected line rate | 64/N cycles (16 at N = 4) | 16 | bench, dead_device |
+| trial engines N | 4 or 8, nearest 50,000 cells | 4 (59,576 cells against 61,214 at N = 8, flat trial synthesis; 64,232 in the flow) | first synthesis |
+| setup slack at SS, func, 1.0 GHz | 0 or more | -1.4 ps, one endpoint (`u_trial.finish_valid` to `u_trial.select_residual[20]`), in func and bist: MISS (F8: +8.4 ps) | release run, sign-off |
+| hold slack, every mode | 0 or more | +5.0 ps at FF, +11.7 ps at TT, +18.9 ps at SS, the same in func, shift and bist | release run, sign-off |
+| slew and capacitance | within the cells' limits | no pin over in any mode or corner; worst slew 0.279 ns against 0.32 ns | release run, sign-off |
+| static IR drop at 1.25 times the workload's power | at most 3% (2.4% at the workload's power) | VDD 1.09%, VSS 1.29% at the sustained run's power (48.23 mW, macros 18.3 mW) | release run, sign-off |
+| SLVT share | at most 25% of cells | 0.6% (411 of 74,592 cells) | release run, layout check |
+| utilization | 52% | 52.2% placed, 54.5% in the final database with trees, split clock gates, test-enable trees and hold cells | release run, layout check |
+| die area | at most 33,660 um2 (204 x 165 um) | 33,660 um2 | release run, sign-off (goals) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release run, sign-off |
+| line and branch coverage | 90% | 100% of lines, 99.75% of branches | release run, sign-off |
+
+The release run is commit 905c0dc's flow; its sign-off run read cell area 12,078 um2, 707,897 um of wire and 48.23 mW, within 2% of `runs/signoff.csv` (F8's figures).
 
 Timing, power and drop rest on the macros' typical-only Liberty, with a 10% derate on the macros, and are estimates in that respect.
 
 ## State
 
-CLOSED_OPEN
+The RTL is frozen. A later change to it needs a reason from a timing or layout report, a review or a failing test.
+
+Closed: the specification, interface and review table (second review's cases S6 and S7 included, each with a directed test); the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist, under the lock's limits; the flow from synthesis to GDS in one `make signoff`, which the release run took through every stage with no manual step (synthesis and placement byte for byte as in run F1, test-enable trees by place, clock trees, repair in every mode, detailed routing to no marker, the ECO round, final views and GDS); the hand-off views (`make handoff`, every readback passing on the release run's database) and the integration notes (`doc/integration.rst`).
+
+Open:
+- Setup at SS misses by 1.4 ps on one endpoint (`u_trial.finish_valid` to `u_trial.select_residual[20]`), so sign-off fails. The ECO round swapped one load of a 72-load net to SLVT and rerouted the whole net, and the new wire was far longer than the one the round had timed. Since the release run, a threshold-voltage swap keeps its nets' wires (`flow/eco.tcl`), which on the release run's routed database cuts the rerouted nets from 410 to 255. That change has not been through routing and sign-off.
+- The closure target of +13.3 ps of setup at SS is not met (F8: +8.4 ps, the release run: -1.4 ps).
+- The ECO round's router still walks the whole die in its first two passes (41 minutes of the release run's 76), and it stopped once more on a pin without an access point (DRT-1231) whose net the round had not touched. Its cause is not known, and make starts the router again, as designed.
+- `make signoff` from a clean checkout took 4 hours 55 minutes in the release run, 5 minutes inside the 5 hours asked for, with CI sharing the machine for half an hour. That margin is thin.
 
 ## Hand-off views
 
@@ -40,7 +64,7 @@ The sign-off command `signoff` must be installed on the machine, with OpenROAD, 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the bench, mutants, coverage and design checks, beside them the flow through placement with its own layout check, then an early sign-off run on the placed database (about 24 minutes in a fresh clone with another flow running at four threads) |
-| `make signoff` | the flow from a clean checkout to GDS through the ECO round, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (MAKE_SIGNOFF_TIMES) |
+| `make signoff` | the flow from a clean checkout to GDS through the ECO round, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (release run: synthesis 4 minutes, floorplan and grid 3, placement 11, tree and repair 23, global route 14, detailed routing 101, extraction 1, the ECO round 8 and its router 76 in two sessions, final views and GDS under a minute, the sign-off run about 45 and the project's checks about 8; 4 hours 55 minutes in all; the target fails when any step fails) |
 | `make handoff` | the hand-off views from the final database into `build/handoff/`: GDS with fill, abstract LEF, Liberty models at SS, TT and FF, netlists with and without supplies, SPEF and the SDC of each mode, each read back by a tool that uses it (`doc/integration.rst`) |
 | `make units` | the placement picture by unit, `build/flow/reports/units.png`, from the final database |
 | `make synth floorplan pdn place cts grt route eco final gds` | the flow stages, each saving a checkpoint under `build/flow/`; `ROUTE_END_ITER=N` (20 unless given) ends detailed routing after pass N, counted from 0, and `ECO_END_ITER` (12) the ECO round's router |
