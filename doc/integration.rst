@@ -3,7 +3,7 @@ Hagetmau-ECU integration notes
 
 Hagetmau-ECU is placed in the processor as a hard macro, one for each DDR5 subchannel and 24 in all. Every copy is the same layout, because the register ring reaches a node by its hop count and no pin sets an address. The macro is 204 x 165 um (33,660 um2). Its signal pins lie on the outline on M4 and M5, its supply pins on M9 under the bumps, and a keep-out for the chip's voltage and temperature sensor sits in its lower half. Inside, signals use M2 to M7, and M8 and M9 carry the supply only.
 
-Every place, layer and figure below comes from the final database of run F8, made by the flow of commit 37a3435 (``build/flow/6_final.odb`` as that run left it, SHA-256 beginning 922830d5), and from the whole sign-off run on that database, which the run record "Fifth full pass" describes. Pin places and layers were read from the database with OpenROAD. The block is not signed off (`Not signed off`_).
+Every place, layer and figure below comes from the final database of the release run, release 1.0, which the flow of commit 905c0dc made from a clean checkout in one ``make signoff`` (``build/flow/6_final.odb`` as that run left it, SHA-256 beginning b3ac3a30), and from the whole sign-off run that the same ``make signoff`` ran on it. The run record "Release 1.0 run" describes both. Pin places and layers were read from the database with OpenROAD. The block is not signed off (`Not signed off`_).
 
 Outline and layers
 ------------------
@@ -171,7 +171,7 @@ Drivers and loads
    * - every output
      - 5 fF of load
 
-These hold in the constraints of all three modes and in the sign-off limits. Every signal input pin drives one cell inside the block. On 797 of them it is a hold delay cell (``HB4xp67``), because a minimum input delay of zero needs hold delay on most data paths (415 bits of ``key_data``, all of ``pad_data`` and ``rd_data``, 57 of ``rd_ecc``, 4 of ``ring_in_data`` and 9 of ``scan_in``). The ECO round added 12 delay cells on internal paths and 79 (``HB1xp67``) further along port paths, which end at 47 bits of ``u_keys.hold_data``, 26 of the ingress beat registers and two scan inputs of the syndrome store. The controls with a wide fan-out (``rd_valid``, ``rd_last``, ``pad_valid``, ``pad_key_id``) drive a ``BUFx12f`` or ``BUFx16f``, ``key_valid`` a ``BUFx12``, ``scan_en`` and ``test_mode`` a ``BUFx4`` in front of their buffer trees (`Scan`_), and the other inputs a ``BUFx2``. ``core_clk`` drives two ``BUFx12f`` (its tree's root and a delay buffer) and ``ring_clk`` one. Every output pin is driven by a ``BUFx2`` of its own behind a flip-flop. Sign-off found no port pin above the slew limit of 0.32 ns. A weaker driver or a larger load was not timed, and the Liberty views give the pin capacitances and the block's own arrival times.
+These hold in the constraints of all three modes and in the sign-off limits. Every signal input pin drives one cell inside the block. On 797 of them it is a hold delay cell (``HB4xp67``), because a minimum input delay of zero needs hold delay on most data paths (415 bits of ``key_data``, all of ``pad_data`` and ``rd_data``, 57 of ``rd_ecc``, 4 of ``ring_in_data`` and 9 of ``scan_in``). The ECO round added 9 delay cells (``HB4xp67``) on internal paths and 70 (``HB1xp67``) on port paths, for hold at 65 registers: 46 bits of ``u_keys.hold_data``, 17 ingress beat registers (13 of ``u_ingress.beat_data`` and 4 of ``u_ingress.beat_ecc``) and two scan inputs of the syndrome store. Each of these cells sits at the input on its hold path that has the most setup slack. For the 46 bits of ``u_keys.hold_data`` that input lies ahead of the register, at the ``AND3x1`` or ``AND3x2`` through which the ``key_data`` bit enters the register's load logic, so the cell delays only the branch from ``key_data`` (48 cells, two in series on ``key_data[172]`` and on ``key_data[214]``). The other 22 cells sit at the register, 17 at the D pins of the ingress registers and 5 at the two scan inputs (three in series from ``scan_in[4]``, two from ``scan_in[1]``). The controls with a wide fan-out (``rd_valid``, ``rd_last``, ``pad_valid``, ``pad_key_id``) drive a ``BUFx12f`` or ``BUFx16f``, ``key_valid`` a ``BUFx12``, ``scan_en`` and ``test_mode`` a ``BUFx4`` in front of their buffer trees (`Scan`_), and the other inputs a ``BUFx2``. ``core_clk`` drives two ``BUFx12f`` (its tree's root and a delay buffer) and ``ring_clk`` one. Every output pin is driven by a ``BUFx2`` of its own behind a flip-flop. Sign-off found no port pin above the slew limit of 0.32 ns. A weaker driver or a larger load was not timed, and the Liberty views give the pin capacitances and the block's own arrival times.
 
 Clocks
 ------
@@ -198,7 +198,7 @@ Clocks
      - 10.0 ns
      - 76 / 56 / 46 ps
 
-The two clocks are asynchronous to each other, and every path between them ends at a synchronizer or carries handshake data that stays still while it is taken. The constraints use 30 ps of setup and 8 ps of hold uncertainty on both clocks and derates of 5% (10% on the macros). The mean arrival is the insertion delay that the chip's tree must balance. The port budgets count from it, so the chip's registers that exchange data with the block should be clocked about that long after the clock reaches the block's pin. Registers on port paths lie within 27.7 ps of the mean at SS, and no clock pin of the 14,369 sinks has more than 50.6 ps of slew at TT.
+The two clocks are asynchronous to each other, and every path between them ends at a synchronizer or carries handshake data that stays still while it is taken. The constraints use 30 ps of setup and 8 ps of hold uncertainty on both clocks and derates of 5% (10% on the macros). The mean arrival is the insertion delay that the chip's tree must balance. The port budgets count from it, so the chip's registers that exchange data with the block should be clocked about that long after the clock reaches the block's pin. Registers on port paths lie within 27.1 ps of the mean at SS, and no clock pin of the 14,369 sinks has more than 50.2 ps of slew at TT.
 
 Resets
 ------
@@ -372,11 +372,11 @@ VDD has 17 pins and 68 feed points, VSS 13 pins and 52 feed points. M8 and M9 ca
    * - figure
      - value
    * - power at peak load (bench run ``sustained``, ``func``, SS)
-     - 48.24 mW, 76.6 mA at 0.63 V
+     - 48.23 mW, 76.6 mA at 0.63 V
    * - of which macros
      - 18.32 mW, 18.0 mW of it assumed (2 x 2.5 + 8 x 1.5 + 1.0, ``[power] macro_mw`` of the limits) and 0.32 mW on their pin nets
    * - clock tree, sequential, combinational
-     - 7.27, 8.65, 14.00 mW (leakage 1.07 mW within them)
+     - 7.27, 8.65, 13.99 mW (leakage 1.07 mW within them)
    * - static drop, VDD
      - 6.88 mV, 1.09% (1.36% at 1.25 times the power)
    * - static drop, VSS
@@ -391,7 +391,7 @@ The drop analysis is recorded in the run record "Static IR drop at peak load", w
 Hand-off views
 --------------
 
-``make handoff`` (``flow/handoff.mk``) builds the views from the final database into ``build/handoff/`` and reads each of them back: the GDS's placed cells against the database's, the abstract with the timing models, the netlist with supplies, and the netlist in each mode on its libraries with the SPEF. It ran on the final database of run F8, and every readback passed. The views are built outputs and are not committed.
+``make handoff`` (``flow/handoff.mk``) builds the views from the final database into ``build/handoff/`` and reads each of them back: the GDS's placed cells against the database's, the abstract with the timing models, the netlist with supplies, and the netlist in each mode on its libraries with the SPEF. It ran on the final database of the release run in the same clone, and every readback passed (run record "Release 1.0 run"). The views are built outputs and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -431,11 +431,8 @@ The kit gives the three SRAM macros (``fakeram7_64x256``, ``fakeregfile_64x64`` 
 Not signed off
 --------------
 
-The first whole sign-off run of the final database ended in SIGNOFF FAIL, with 28 checks passed, among them slack (setup and hold met in every mode and corner), drc, lvs, routing, clocks, ir, power, gatesim and sdc. Electrical was the one check that failed:
+The whole sign-off run of the release run ended in SIGNOFF FAIL, with 28 checks passed and slack failed. Setup misses by 1.4 ps at SS in ``func`` and ``bist``, at one endpoint, on the path from ``u_trial.finish_valid`` to ``u_trial.select_residual[20]``. It is met at TT by 80.8 ps and at FF by 114.6 ps, and in ``shift`` at every corner. Hold is met by 5.0 ps at FF in every mode, on a scan path of the syndrome store. Every other check passed, among them drc, lvs, routing, clocks, electrical, ir, power, gatesim and sdc (all 33 of its items), with ``signoff/pending`` empty. The layout check and the scan shift and reset simulations, which ``make signoff`` runs after the command, passed too. The block is therefore not signed off, and the hand-off views of release 1.0 come from a final database that misses setup at that endpoint.
 
-* Electrical found no pin above the slew or capacitance limit in any mode or corner, the test-enable pins included, and failed only because its pending row, kept for the slew misses of run F7, had nothing left under it.
-* Sdc passed all 33 of its items, because the limits were copied from the lock, which states the budgets, drivers and loads of every port in every mode (commit 4107208), and the sdc rows of ``signoff/pending`` were removed before the run.
+Run F8, which started from the placement of run F1 and was not one ``make signoff`` from a clean checkout, had passed a whole sign-off run with 8.4 ps of setup at SS. The README's State section keeps the account of what is closed and open.
 
-The electrical row has since been removed, so ``signoff/pending`` is empty, and a second whole run on the same final database with the row removed read SIGNOFF PASS with 28 checks passed. No single ``make signoff`` from a clean checkout has been run to the end, since run F8 started from the placement of run F1. The README's State section keeps the account of what is closed and open.
-
-Setup is met by 8.4 ps at SS, on the port path from ``key_valid`` to ``u_keys.hold_data``, and hold by 5.1 ps at FF in every mode, on a scan path of the syndrome store. DRC ran the kit's deck on 72 of the die's 357 windows, and set aside 93,462 markers in 15 rules that stock blocks break too. The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. No test patterns, dynamic drop or electromigration limit were run.
+DRC ran the kit's deck on 72 of the die's 357 windows, and set aside 93,424 markers in 15 rules that stock blocks break too. The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. No test patterns, dynamic drop or electromigration limit were run.

@@ -1,7 +1,7 @@
 Memory BIST on the final netlist
 ================================
 
-The memory BIST of all eleven macros is shown on the final netlist by two runs of the testbench, ``bist`` and ``bist_stuck``, which sign-off's gate-level simulation check runs on the synthesized and the final netlist. The runs below are those of the whole sign-off run of run F8, on the final database of the flow of commit 37a3435 (``make signoff``, output in ``build/signoff/full/gatesim``, record :doc:`fifth_full_pass`). This record reads their logs, from a copy taken before the folder could be replaced, and did not run them again.
+The memory BIST of all eleven macros is shown on the final netlist by two runs of the testbench, ``bist`` and ``bist_stuck``, which sign-off's gate-level simulation check runs on the synthesized and the final netlist. The runs below are those of the whole sign-off run of the release run, release 1.0, which the flow of commit 905c0dc ran from a clean checkout in one ``make signoff`` (output in ``build/signoff/full/gatesim`` of that clone, record :doc:`release_1_0`). That run ended in SIGNOFF FAIL on setup slack alone, and its gate-level simulation check passed. This record reads the check's logs and did not run them again.
 
 Sign-off builds the bench with Verilator 5.046 around the final netlist, written from the final database, with the kit's cell models and the project's behavioural models of the three macro types (``models/``). Each run starts four times: with every uninitialized bit at one, and with random values from three seeds. The bench's own seed is 1 in all four, so the four logs differ only in the run times. The BIST logic under test is the netlist's gates, while the memories are the behavioural models, with a stuck bit set in them through the bench's fault package where a run asks for one.
 
@@ -56,7 +56,7 @@ Results
      - ones, seeds 1 to 3
      - BENCH PASS in each
 
-Each ``bist`` run took 40 to 46 seconds of simulation and each ``bist_stuck`` run 15 to 16. The check's items for the final netlist read::
+Each ``bist`` run took 41 to 52 seconds of simulation and each ``bist_stuck`` run 14 to 22. The check's items for the final netlist read::
 
    final/test=bist         pass  passes from seed1, seed2, seed3, ones
    final/test=bist_stuck   pass  passes from seed1, seed2, seed3, ones
@@ -88,7 +88,7 @@ From the ``bist_stuck`` log on the final netlist (seed 1)::
 Scan shift and reset
 --------------------
 
-The scan shift and reset simulations of the project (``checks/scan_shift.py`` and ``checks/reset_x.py``) ran in ``make signoff`` of run F8, after its whole sign-off run, as ``make scan_shift reset_x NETLIST=build/flow/6_final.v CHAINS=build/flow/reports/scan_chains_tree.txt``. The netlist (SHA-256 eb4ada89...af0e) was written with the final database that sign-off read, and the chain list is that of the tree stage of the same run. The lines below are from the output of that ``make signoff``, and the simulator logs that it left in ``build/checks/sims`` were copied for this record. Neither simulation was run again. Icarus Verilog 13.0 ran both.
+The scan shift and reset simulations of the project (``checks/scan_shift.py`` and ``checks/reset_x.py``) ran in the release run's ``make signoff``, after its whole sign-off run, as ``make scan_shift reset_x NETLIST=build/flow/6_final.v CHAINS=build/flow/reports/scan_chains_tree.txt``. The netlist (SHA-256 d2980e28...4884) was written with the final database that sign-off read, and the chain list is that of the tree stage of the same run. The lines below are from the output of that ``make signoff``. Neither simulation was run again. Icarus Verilog 13.0 ran both.
 
 Both passed. The scan shift simulation shifted a different pseudo-random sequence into all sixteen chains at once, for 1,962 ``core_clk`` and 326 ``ring_clk`` cycles, and compared every listed flip-flop on 40 cycles once its chain was full::
 
