@@ -63,7 +63,7 @@ The sign-off command `signoff` must be installed on the machine, with OpenROAD, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench, mutants, coverage and design checks, beside them the flow through placement with its own layout check, then an early sign-off run on the placed database (about 24 minutes in a fresh clone with another flow running at four threads) |
+| `make ci` | the test command: the bench, mutants, coverage and design checks, beside them the flow through placement with its own layout check, then an early sign-off run on the placed database (21 minutes in a fresh clone with an empty HOME, commit d8067fb) |
 | `make signoff` | the flow from a clean checkout to GDS through the ECO round, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (release run: synthesis 4 minutes, floorplan and grid 3, placement 11, tree and repair 23, global route 14, detailed routing 101, extraction 1, the ECO round 8 and its router 76 in two sessions, final views and GDS under a minute, the sign-off run about 45 and the project's checks about 8; 4 hours 55 minutes in all; the target fails when any step fails) |
 | `make handoff` | the hand-off views from the final database into `build/handoff/`: GDS with fill, abstract LEF, Liberty models at SS, TT and FF, netlists with and without supplies, SPEF and the SDC of each mode, each read back by a tool that uses it (`doc/integration.rst`) |
 | `make units` | the placement picture by unit, `build/flow/reports/units.png`, from the final database |
