@@ -13,11 +13,31 @@ foreach corner $corners {
 }
 report_worst_slack -max
 report_worst_slack -min
+# The nets that the repairs below make or change are timed at their
+# placement's estimate, and the others keep their extracted parasitics.
+# With the extraction alone, a new net had no wire (EST-0027) and buffers
+# were chosen for none: in the second clean run, repair_design put two
+# BUFx2 behind u_store.gen_row[55].u_residual_gate.enable, the routed wires
+# gave them 17 and 19 fF and 115 ps of slew at a clock gate's enable, and
+# sign-off read -5.5 ps there where this session had read 59 ps. With
+# the estimate, a session on the same routed database chose two BUFx12f.
+est::set_parasitics_src placement
 
-# cells as routed, to tell new and resized ones after repair
+# cells as routed, with the net on each of their pins, to tell new, resized,
+# swapped and pin-swapped cells after repair
+proc pin_nets {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [pin_nets $inst]]
 }
 
 global_route -start_incremental
@@ -72,49 +92,79 @@ report_worst_slack -max
 report_worst_slack -min
 report_signoff_setup
 
-# Only new and resized cells move in legalization, and only their nets lose
-# their wires, so that the rest of the routing stands. A cell swapped to
-# another threshold voltage keeps its place and wires: the kit's L, R and SL
-# cells differ only in their implant layers. The release run rerouted the
-# 72-load net9044 for one such swap among its loads, and sign-off read 164 ps
-# into that load, most of it the new wire, where the round had read the old one.
+# Only new and resized cells move in legalization, and only their nets and
+# the nets that moved to other pins lose their wires, so that the rest of the
+# routing stands: a net routed again can come back longer than the round
+# timed it (the first release run: sign-off read 164 ps into a load of the
+# 72-load net9044, most of it new wire, where the round had read the old
+# one). A cell swapped to another threshold voltage keeps its place and its
+# nets' wires, since the kit's L, R and SL cells differ only in their
+# implant layers; a pin swap moves a net to another pin. The incremental
+# global route's end removes the wires of every net whose cell changed, a
+# swapped one too (the second clean run: none of the 52 cells swapped in
+# threshold voltage alone kept a wire, and the router routed 448 nets where
+# the round had taken the wires of 255), so the wires are held apart from
+# their nets across it.
 set changed {}
 set locked {}
-set swapped 0
+set swapped {}
+set renetted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   set kept 0
   if {[dict exists $before $name]} {
-    set old [dict get $before $name]
+    lassign [dict get $before $name] old old_pins
     set kept [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]}]
-    if {$kept && $old ne $master} {
-      incr swapped
+  }
+  if {!$kept} {
+    lappend changed $inst
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  # a pin whose net changed (a pin swap, or a load moved behind a new cell):
+  # both nets reach other pins than their wires do
+  set same {}
+  foreach {pin net} [pin_nets $inst] {
+    if {[dict exists $old_pins $pin] && [dict get $old_pins $pin] eq $net} {
+      lappend same $net
+    } else {
+      lappend renetted $net
+      if {[dict exists $old_pins $pin]} {
+        lappend renetted [dict get $old_pins $pin]
+      }
     }
   }
-  if {$kept} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
+  if {$old ne $master} {
+    lappend swapped {*}$same
   }
 }
-puts "eco: $swapped cells swapped in threshold voltage keep their wires"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 # new cells join the supplies before routing
 global_connect
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+proc signal_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
     }
+  }
+  return $nets
+}
+set nets [signal_nets $changed]
+foreach name $renetted {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set nets $name $net
   }
 }
 # nets with router markers left after detailed routing are routed afresh
@@ -136,8 +186,36 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# every other net's wire is held apart across the global route's end, which
+# also takes the wires of nets whose cells a repair tried and set back (a
+# session on the second clean run's routed database that held only the
+# swapped cells' nets still found 36 more nets to route than it had rerouted)
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    lappend held $wire $net
+  }
+}
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
 global_route -end_incremental
+foreach {wire net} $held {
+  if {[$net getWire] ne "NULL"} {
+    error "eco: net [$net getName] has a wire again after global route"
+  }
+  $wire attach $net
+}
+set kept 0
+foreach name [lsort -unique $swapped] {
+  if {![dict exists $nets $name] && [[$block findNet $name] getWire] ne "NULL"} {
+    incr kept
+  }
+}
+puts "eco: [expr {[llength $held] / 2}] wires held across the global route's end, $kept of them on nets of cells swapped in threshold voltage"
 
 add_keepout_strips
 
