@@ -340,6 +340,33 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - routing, drc and lvs clean; no slew or capacitance miss
      - cell area 12,078 um2, 707,897 um of wire, 48.23 mW
      - :doc:`release_1_0`
+   * - second clean run, one ``make signoff`` from a clean checkout (commit ca881b4): the ECO round's threshold-voltage swaps meant to keep their wires
+     - routed database, no marker after the seventh pass
+     - global route -2.5 (port paths, RSZ-0062)
+     -
+     - +5.2 at global route
+     - 0
+     - as the release run's, pass for pass; 5,539 s
+     - same synthesis, placement and routing as the release run
+     - :doc:`second_clean_run`
+   * - second clean run, ECO round
+     - ECO database, routed in two router sessions (one stopped on DRT-1231, on the release run's pin)
+     - own extraction -21.1, after the round 14.6 as sign-off reads it (port path)
+     -
+     - -0.76, +5.24 after 9 delay cells and 70 on port paths
+     - 0
+     - 2,461 markers after the first pass of the second session, 214, 95, 1, 1, then none; 3,988 s
+     - 132 cells new or resized; 255 nets by the round's count, 448 to route, as the swapped cells' wires went at the incremental global route's end
+     - :doc:`second_clean_run`
+   * - second clean run, whole sign-off run (``make signoff``)
+     - sign-off: FAIL on slack only (two endpoints); 28 checks passed, the record among them
+     - setup -5.5 (SS, clock gate of ``u_store.gen_row[55]``, behind two BUFx2 that the round chose for no wire)
+     - -5.7
+     - +5.0 (FF, every mode)
+     - 0
+     - routing, drc and lvs clean; no slew or capacitance miss
+     - cell area 12,078 um2, 707,905 um of wire, 48.23 mW
+     - :doc:`second_clean_run`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 

@@ -110,7 +110,7 @@ The whole sign-off run (``build/signoff/full``, eight jobs, from 00:02, about 46
 
 Every other check passed, among them electrical (worst slew 0.279 ns at SS), clocks, routing, drc, lvs, equiv, rtl, gatesim with the BIST runs, mutants (29 of 30, 19 of 20) and coverage. Hold is +5.0 ps at FF, +11.7 at TT and +18.9 at SS, the same in every mode. Power is 48.23 mW (clock 7.27 mW, macros 18.32 mW), static drop VDD 1.09% and VSS 1.29%, cell area 12,078 um2, 707,897 um of wire, 74,592 cells.
 
-The failing path runs from ``u_trial.finish_valid`` through ``place9044``, a BUFx10 driving 72 loads, to an OA33x2 that the round had swapped from L to SL. Sign-off reads 164 ps on the arc into that OA33x2, most of it wire. The round changed a load of ``net9044``, so the whole net lost its wires and was routed again around the routing that stood, while the round itself had timed the net with its old wires. In the round's own view the worst register path was 16.0 ps. The gap is not one net's. Sign-off also read +2.8 to +3.5 ps on ``u_trial.count[2]`` to three engine sums and +3.1 ps on ``u_mac.residual[10]`` to a store clock-gate clone, paths that the round had repaired past 16 ps in its own view. That fits the same cause, a path repaired by swapping its cells and then timed with wires that the router replaced, but those paths' nets were not read one by one. The kit's L, R and SL cells differ only in their implant layers, so a swap of threshold voltage needs no new wire. Since this run the round keeps the wires of such cells (commit d8067fb). On this run's routed database that keeps 65 cells' nets and reroutes 255 nets instead of 410; it has not been through routing and sign-off.
+The failing path runs from ``u_trial.finish_valid`` through ``place9044``, a BUFx10 driving 72 loads, to an OA33x2 that the round had swapped from L to SL. Sign-off reads 164 ps on the arc into that OA33x2, most of it wire. The round changed a load of ``net9044``, so the whole net lost its wires and was routed again around the routing that stood, while the round itself had timed the net with its old wires. In the round's own view the worst register path was 16.0 ps. The gap is not one net's. Sign-off also read +2.8 to +3.5 ps on ``u_trial.count[2]`` to three engine sums and +3.1 ps on ``u_mac.residual[10]`` to a store clock-gate clone, paths that the round had repaired past 16 ps in its own view. That fits the same cause, a path repaired by swapping its cells and then timed with wires that the router replaced, but those paths' nets were not read one by one. The kit's L, R and SL cells differ only in their implant layers, so a swap of threshold voltage needs no new wire. Since this run the round keeps the wires of such cells (commit d8067fb). On this run's routed database that keeps 65 cells' nets and reroutes 255 nets instead of 410; it has not been through routing and sign-off. The second clean run (:doc:`second_clean_run`) found that this reading was wrong twice over: the OA33x2 had its pins swapped as well (``net9044`` moved from B2 to B3), so its nets had to be routed again in any case, and the swapped cells' wires went at the incremental global route's end, which the count of 255 did not see.
 
 The project's own checks ran after the command on the final database and netlist, and passed: the layout check (utilization 54.5%, SLVT 411 of 74,592 cells, 16 chains traced), the scan shift simulation (16 chains, 14,352 flip-flops) and the reset simulation (8 control outputs known after a 50 ns reset).
 
