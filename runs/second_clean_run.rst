@@ -117,7 +117,7 @@ The probe sessions on this run's routed database are in the table below. The rep
      - 231, the round's own count
      - as above
 
-With the estimate, the round's sizing stopped earlier (28 cells resized, 22 of them in threshold voltage, against 98 and 76), at -6.8 ps on the ``pad_key_id`` port paths before hold, and the port hold cells then took the port paths to 2.44 ps in the round's view. That view is likely pessimistic for a swapped cell's nets, which it times at their placement's estimate although their wires stay; this was not measured net by net. A probe session routed that round's output (the estimate alone, 328 nets to route); its router's first session stopped with DRT-1231 on the same pin, and the probe's loop started it again, as make's does.
+With the estimate, the round's sizing stopped earlier (28 cells resized, 22 of them in threshold voltage, against 98 and 76), at -6.8 ps on the ``pad_key_id`` port paths before hold, and the port hold cells then took the port paths to 2.44 ps in the round's view. That view is likely pessimistic for a swapped cell's nets, which it times at their placement's estimate although their wires stay; this was not measured net by net. A probe session routed that round's output (the estimate alone, 328 nets to route); its router's first session stopped with DRT-1231 on the same pin, and the probe's loop started it again, as make's does. The second session had 2,064 markers after its first pass (26 minutes, beside other sessions) and was in its second pass when this record was written, so that round has no routed or signed-off figure.
 
 Left open
 ---------
