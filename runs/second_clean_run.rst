@@ -6,7 +6,7 @@ The second clean run is one ``make signoff`` in a fresh clone of commit ca881b4 
 Stage times
 -----------
 
-``build/flow/logs/times.txt`` of the run, with the release run's beside it. Nothing else ran on the machine until the ECO round's router, and a probe session (below) shared it from then on.
+``build/flow/logs/times.txt`` of the run, with the release run's beside it. A probe session's router (ten threads, on the release run's database) shared the machine from synthesis until detailed routing began, and was stopped then; probe sessions (below) shared it again from the ECO round's router on.
 
 .. list-table::
    :header-rows: 1

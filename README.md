@@ -42,7 +42,7 @@ Open:
 - Setup at SS misses: by 1.4 ps on one endpoint in the release run (`u_trial.finish_valid` to `u_trial.select_residual[20]`), and by 5.5 ps on two in the second clean run (`u_mac.residual[10]` to a clock gate of the syndrome store), so sign-off fails. Both misses come from the ECO round. Its `repair_design` chose buffers for nets that it timed with no wire (EST-0027), and two BUFx2 that it put before the clock gate drove 17 and 19 fF once routed. Its threshold-voltage swaps lost their wires anyway, at the incremental global route's end, so the change of commit d8067fb, which the second clean run was to try, did nothing. `flow/eco.tcl` now times the nets that the round changes at their placement's estimate, and holds the swapped cells' wires across the global route's end. Probe sessions on the second clean run's routed database ran that change through the round (`runs/second_clean_run.rst`), but it has not been through a clean run.
 - The closure target of +13.3 ps of setup at SS is not met (F8: +8.4 ps, the release run: -1.4 ps, the second clean run: -5.5 ps).
 - The ECO round's router still walks the whole die in its first two passes (41 minutes of the release run's 76, 38 of the second clean run's 66), and its first session stops on a pin without an access point (DRT-1231), `u_store.gen_row[47].residual_row[15]` D, in every run on this routed database, though neither the cell, its neighbours nor its net changed. Its cause is not known, and make starts the router again, as designed.
-- `make signoff` from a clean checkout took 4 hours 55 minutes in the release run, with CI sharing the machine for half an hour, and 4 hours 36 minutes (16,558 s) in the second clean run, with the machine to itself until the ECO round's router. Both are inside the 5 hours asked for.
+- `make signoff` from a clean checkout took 4 hours 55 minutes in the release run, with CI sharing the machine for half an hour, and 4 hours 36 minutes (16,558 s) in the second clean run, with probe sessions sharing the machine before detailed routing and after it. Both are inside the 5 hours asked for.
 
 ## Hand-off views
 
