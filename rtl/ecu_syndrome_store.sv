@@ -16,6 +16,7 @@ module ecu_syndrome_store (
   // trial reads
   input  logic [5:0]       read_entry,
   output logic [63:0]      read_syndrome,
+  input  logic [5:0]       residual_read_entry,
   output logic [55:0]      read_residual,
   input  logic [5:0]       key_read_entry,
   output logic [5:0]       read_key_id,
@@ -68,7 +69,7 @@ module ecu_syndrome_store (
     read_key_id = '0;
     for (int e = 0; e < 64; e++) begin
       read_syndrome = read_syndrome | (syndrome_rows[e] & {64{read_entry == 6'(e)}});
-      read_residual = read_residual | (residual_rows[e] & {56{read_entry == 6'(e)}});
+      read_residual = read_residual | (residual_rows[e] & {56{residual_read_entry == 6'(e)}});
       read_key_id = read_key_id | (key_rows[e] & {6{key_read_entry == 6'(e)}});
     end
   end

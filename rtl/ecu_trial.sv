@@ -14,6 +14,7 @@ module ecu_trial
   // syndrome store
   output logic [5:0]       store_entry,
   input  logic [63:0]      store_syndrome,
+  output logic [5:0]       store_residual_entry,
   input  logic [55:0]      store_residual,
   output logic [5:0]       key_entry,
   input  logic [5:0]       entry_key_id,
@@ -260,7 +261,7 @@ module ecu_trial
     assign select_hash[d] = engine_hash[d % ENGINES][d / ENGINES];
   end
 
-  // the finished line reads its residual and syndrome back for the select
+  // the finished line reads its residual back for the select
   always_ff @(posedge clk) begin
     if (reset) begin
       finish_valid <= 1'b0;
@@ -278,13 +279,23 @@ module ecu_trial
     end
   end
 
-  assign store_entry = finish_valid ? finish_entry : next_entry;
+  // The syndrome store has one read address for each of its reads, so that
+  // no late control selects the address of a 64-row read across the die.
+  // The start reads the next line's syndrome, the select reads the finished
+  // line's residual, and the select's syndrome is the one that the line
+  // started with, which its entry keeps until the line leaves.
+  assign store_entry = next_entry;
+  assign store_residual_entry = finish_entry;
+
+  always_ff @(posedge clk) begin
+    if (finish)
+      select_syndrome <= current_syndrome;
+  end
 
   always_ff @(posedge clk) begin
     if (finish_valid) begin
       select_entry <= finish_entry;
       select_key_id <= finish_key;
-      select_syndrome <= store_syndrome;
       select_residual <= store_residual;
     end
   end

@@ -114,6 +114,7 @@ module hagetmau_ecu
 
   // syndrome store
   logic [5:0]       store_entry;
+  logic [5:0]       store_residual_entry;
   logic [63:0]      store_syndrome;
   logic [55:0]      store_residual;
   logic [5:0]       store_key_entry;
@@ -387,56 +388,58 @@ module hagetmau_ecu
 
   // syndrome store
   ecu_syndrome_store u_store (
-    .clk            (core_clk),
-    .test_enable    (test_enable),
-    .syndrome_write (syndrome_write),
-    .syndrome_entry (line_entry),
-    .syndrome       (syndrome),
-    .key_id         (line_key_id),
-    .residual_write (residual_write),
-    .residual_entry (residual_entry),
-    .residual       (residual),
-    .read_entry     (store_entry),
-    .read_syndrome  (store_syndrome),
-    .read_residual  (store_residual),
-    .key_read_entry (store_key_entry),
-    .read_key_id    (store_key_id),
-    .entry_key_id   (entry_key_id)
+    .clk                 (core_clk),
+    .test_enable         (test_enable),
+    .syndrome_write      (syndrome_write),
+    .syndrome_entry      (line_entry),
+    .syndrome            (syndrome),
+    .key_id              (line_key_id),
+    .residual_write      (residual_write),
+    .residual_entry      (residual_entry),
+    .residual            (residual),
+    .read_entry          (store_entry),
+    .read_syndrome       (store_syndrome),
+    .residual_read_entry (store_residual_entry),
+    .read_residual       (store_residual),
+    .key_read_entry      (store_key_entry),
+    .read_key_id         (store_key_id),
+    .entry_key_id        (entry_key_id)
   );
 
   // trial bank
   ecu_trial #(
     .ENGINES (ENGINES)
   ) u_trial (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .verdict_valid    (verdict_valid),
-    .verdict_trial    (verdict_trial),
-    .verdict_entry    (verdict_entry),
-    .store_entry      (store_entry),
-    .store_syndrome   (store_syndrome),
-    .store_residual   (store_residual),
-    .key_entry        (store_key_entry),
-    .entry_key_id     (store_key_id),
-    .hi_request       (trial_hi_request),
-    .hi_key_id        (trial_hi_key_id),
-    .hi_grant         (trial_hi_grant),
-    .lo_request       (trial_lo_request),
-    .lo_key_id        (trial_lo_key_id),
-    .lo_entry         (trial_lo_entry),
-    .lo_grant         (trial_lo_grant),
-    .hi_data          (key_hi_rdata),
-    .lo_data          (key_lo_rdata),
-    .result_valid     (result_valid),
-    .result_corrected (result_corrected),
-    .correction_pop   (correction_pop),
-    .select_valid     (select_valid),
-    .select_entry     (select_entry),
-    .select_key_id    (select_key_id),
-    .select_syndrome  (select_syndrome),
-    .select_residual  (select_residual),
-    .select_hash      (select_hash),
-    .busy             (trial_busy)
+    .clk                  (core_clk),
+    .reset                (core_reset),
+    .verdict_valid        (verdict_valid),
+    .verdict_trial        (verdict_trial),
+    .verdict_entry        (verdict_entry),
+    .store_entry          (store_entry),
+    .store_syndrome       (store_syndrome),
+    .store_residual_entry (store_residual_entry),
+    .store_residual       (store_residual),
+    .key_entry            (store_key_entry),
+    .entry_key_id         (store_key_id),
+    .hi_request           (trial_hi_request),
+    .hi_key_id            (trial_hi_key_id),
+    .hi_grant             (trial_hi_grant),
+    .lo_request           (trial_lo_request),
+    .lo_key_id            (trial_lo_key_id),
+    .lo_entry             (trial_lo_entry),
+    .lo_grant             (trial_lo_grant),
+    .hi_data              (key_hi_rdata),
+    .lo_data              (key_lo_rdata),
+    .result_valid         (result_valid),
+    .result_corrected     (result_corrected),
+    .correction_pop       (correction_pop),
+    .select_valid         (select_valid),
+    .select_entry         (select_entry),
+    .select_key_id        (select_key_id),
+    .select_syndrome      (select_syndrome),
+    .select_residual      (select_residual),
+    .select_hash          (select_hash),
+    .busy                 (trial_busy)
   );
 
   // candidate select
