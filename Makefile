@@ -41,7 +41,7 @@ FINAL_FROM ?= 5_3_eco
 # corners loaded where hold is repaired
 REPAIR_CORNERS ?= slow fast
 
-export BUILD FINAL_FROM THREADS ROUTE_THREADS ROUTE_END_ITER ECO_END_ITER REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE
+export BUILD FINAL_FROM THREADS ROUTE_THREADS ROUTE_END_ITER ECO_END_ITER REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE ROUTE_REGISTER_MARGIN ROUTE_PORT_MARGIN
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -92,27 +92,27 @@ $(MACRO_LIBS) &: $(STAMPS)/lib
 	$(call run,lib,tclsh flow/macro_lib.tcl $(BUILD)/lib)
 
 $(STAMPS)/floorplan: FORCE
-	$(call stamp,flow/setup.tcl flow/floorplan.tcl,$(VT_LIST))
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/floorplan.tcl,$(VT_LIST))
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan $(BUILD)/1_synth.v $(MACRO_LIBS)
 	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 $(STAMPS)/pdn: FORCE
-	$(call stamp,flow/setup.tcl flow/pdn.tcl)
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/pdn.tcl)
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn $(BUILD)/2_floorplan.odb
 	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
 $(STAMPS)/ir_floorplan: FORCE
-	$(call stamp,flow/setup.tcl flow/ir_floorplan.tcl $(SDC_DIR)/$(PLACE_MODE).sdc $(SDC_FILES),$(IR_CELL_MW))
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/ir_floorplan.tcl $(SDC_DIR)/$(PLACE_MODE).sdc $(SDC_FILES),$(IR_CELL_MW))
 $(BUILD)/reports/ir_floorplan.txt: $(STAMPS)/ir_floorplan $(BUILD)/3_pdn.odb
 	$(call run,ir_floorplan,$(OPENROAD) flow/ir_floorplan.tcl)
 
 $(STAMPS)/place: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/place.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES))
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/modes.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/place.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES))
 $(BUILD)/4_place.odb: $(STAMPS)/place $(BUILD)/3_pdn.odb
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/scan_stitch.tcl flow/scan_tree.tcl flow/icg_clone.tcl flow/test_tree.tcl flow/hold.tcl flow/cts.tcl flow/repair.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/modes.tcl flow/scan_stitch.tcl flow/scan_tree.tcl flow/icg_clone.tcl flow/test_tree.tcl flow/hold.tcl flow/cts.tcl flow/repair.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
 $(BUILD)/5_cts.odb: $(STAMPS)/cts $(BUILD)/4_place.odb
 	$(call run,5_cts,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/cts.tcl)
 	@previous=$(BUILD)/5_cts_tree.odb; \
@@ -128,25 +128,38 @@ repair_mode:
 	$(call run,5_repair_$(MODE),CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/repair.tcl)
 
 $(STAMPS)/grt: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/hold.tcl flow/grt.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS))
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/modes.tcl flow/hold.tcl flow/grt.tcl flow/route_gate.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(MODES) $(REPAIR_CORNERS) $(ROUTE_REGISTER_MARGIN) $(ROUTE_PORT_MARGIN))
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt $(BUILD)/5_cts.odb
 	$(call run,5_1_grt,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/grt.tcl)
 
+# Detailed routing starts only when global route meets its setup margins in
+# every mode. Port paths read worse at global route than routed, and
+# register paths better (flow/route_gate.tcl).
+ROUTE_REGISTER_MARGIN ?= 20
+ROUTE_PORT_MARGIN ?= -10
+.PHONY: route_gate_mode
+route_gate_mode:
+	$(call run,5_1_gate_$(MODE),$(OPENROAD) flow/route_gate.tcl)
+$(BUILD)/reports/route_gate.txt: $(STAMPS)/grt $(BUILD)/5_1_grt.odb
+	@rm -f $(BUILD)/reports/route_gate_*.txt; status=0; \
+	for mode in $(MODES); do $(MAKE) --no-print-directory route_gate_mode MODE=$$mode || status=1; done; \
+	[ $$status -eq 0 ] && cat $(foreach mode,$(MODES),$(BUILD)/reports/route_gate_$(mode).txt) > $@
+
 $(STAMPS)/route: FORCE
-	$(call stamp,flow/setup.tcl flow/keepout.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER))
-$(BUILD)/5_2_route.odb: $(STAMPS)/route $(BUILD)/5_1_grt.odb
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/keepout.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER))
+$(BUILD)/5_2_route.odb: $(STAMPS)/route $(BUILD)/5_1_grt.odb $(BUILD)/reports/route_gate.txt
 	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
 
 # The last violations are repaired on the routed database against its own
 # extracted parasitics, and only the nets that the repair touched are routed
 # again.
 $(STAMPS)/extract: FORCE
-	$(call stamp,flow/setup.tcl flow/extract.tcl)
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/extract.tcl)
 $(BUILD)/5_2_route.spef: $(STAMPS)/extract $(BUILD)/5_2_route.odb
 	$(call run,5_2_extract,EXTRACT_IN=$(BUILD)/5_2_route.odb EXTRACT_OUT=$@ $(OPENROAD) flow/extract.tcl)
 
 $(STAMPS)/eco: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/hold.tcl flow/eco.tcl flow/eco_repair.tcl flow/keepout.tcl flow/eco_route.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(REPAIR_CORNERS) $(ROUTE_THREADS) $(ECO_END_ITER))
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/modes.tcl flow/hold.tcl flow/eco.tcl flow/eco_repair.tcl flow/keepout.tcl flow/eco_route.tcl $(MODE_SDC) $(SDC_FILES),$(PLACE_MODE) $(REPAIR_CORNERS) $(ROUTE_THREADS) $(ECO_END_ITER))
 # the router runs again, up to six times in all, while it ends with code 3
 # (a pin without an access point, whose net has lost its wires)
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
@@ -155,7 +168,7 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.sp
 	  $(OPENROAD) flow/eco_route.tcl && { status=0; break; }; [ $$? -eq 3 ] || break; done; [ $$status -eq 0 ]; })
 
 $(STAMPS)/final: FORCE
-	$(call stamp,flow/setup.tcl flow/final.tcl,$(FINAL_FROM))
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/final.tcl,$(FINAL_FROM))
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final $(BUILD)/$(FINAL_FROM).odb
 	$(call run,6_final,$(OPENROAD) flow/final.tcl)
 
@@ -174,7 +187,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 $(STAMPS)/report: FORCE
-	$(call stamp,flow/setup.tcl flow/modes.tcl flow/report.tcl $(MODE_SDC) $(SDC_FILES),$(MODES))
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/modes.tcl flow/report.tcl $(MODE_SDC) $(SDC_FILES),$(MODES))
 $(BUILD)/reports/timing.txt: $(STAMPS)/report $(BUILD)/4_place.odb
 	@status=0; for mode in $(MODES); do \
 	  echo "report $$mode: started $$(date +%T)"; \

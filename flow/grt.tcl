@@ -26,11 +26,12 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 # scratch instead, as F3 did, added 25 mm of wire and turned met timing into
 # -90.2 ps setup and -99.4 ps hold. So repair runs again on what the
 # incremental routing made of it, up to three rounds.
-# Setup is repaired to a margin: in run F5 the worst path (u_trial.finish_valid
-# to u_trial.select_residual) read +1.9 ps here and -36.7 ps at sign-off on
-# the routed design, and the ECO round after routing has to reroute every net
-# that it touches.
-set setup_margin 15.0
+# Setup is repaired to what detailed routing costs, and more: over the fourth
+# clean run's 200 worst endpoints the routed extraction read 19.5 ps worse
+# than this stage on average, 23.4 ps at the median and up to 54.5 ps
+# (runs/stage_table.rst). The ECO round after routing has to reroute every
+# net that it touches, so it should find little to repair.
+set setup_margin 30.0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -global_routing
   set setup [sta::worst_slack -max]

@@ -67,7 +67,7 @@ $(HANDOFF)/hagetmau_ecu.lef $(HANDOFF)/hagetmau_ecu.v $(HANDOFF)/hagetmau_ecu_po
 
 # The kit's extraction rules hold one model, so one SPEF serves every corner.
 $(HANDOFF_STAMPS)/extract: handoff_force
-	$(call handoff_stamp,flow/setup.tcl flow/extract.tcl)
+	$(call handoff_stamp,flow/setup.tcl flow/rc_placement.tcl flow/extract.tcl)
 $(HANDOFF)/hagetmau_ecu.spef: $(HANDOFF_STAMPS)/extract $(HANDOFF_STAMPS)/database
 	$(call handoff_run,extract,EXTRACT_IN=$(BUILD)/6_final.odb EXTRACT_OUT=$@ $(OPENROAD) flow/extract.tcl)
 

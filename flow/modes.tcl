@@ -9,4 +9,10 @@ proc read_constraints {mode} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
   }
+  # The flow's own fanout limit, which repair_design meets by buffering.
+  # Both estimates time the wire to a single load of a large net short: on
+  # the fourth clean run's worst paths, the global route read the wires of
+  # 22- to 103-load nets 19 to 39 ps faster than the routed extraction, with
+  # their totals within 15% (runs/rc_fit.rst).
+  set_max_fanout 16 [current_design]
 }

@@ -18,8 +18,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -repair_tns 100
+
+# Setup is repaired to what global route costs: 20.8 ps on average over the
+# fourth clean run's 200 worst endpoints (runs/stage_table.rst).
+set setup_margin 20.0
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 repair_hold 5 40
 detailed_placement

@@ -38,6 +38,12 @@ proc load_design {odb} {
   read_db $odb
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   source $::platform/setRC.tcl
+  # The placement estimate takes the signal wire values fitted to this
+  # design's routed extraction, against which the kit's were 20% to 35% low
+  # in resistance on nets of more than one load. The layer values stay the
+  # kit's, since the fitted ones timed the worst paths further from the
+  # extraction (runs/rc_fit.rst).
+  source flow/rc_placement.tcl
   # the kit gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021)
   set_layer_rc -layer M8 -resistance 0.01
   set_layer_rc -layer M9 -resistance 0.01

@@ -267,9 +267,9 @@ From the repository, with ``BUILD`` a folder that holds ``lib`` as a link to the
     MODES="func shift bist" PLACE_MODE=func CLOCK_PERIOD_PS=1000 RC_FIT_RELEASE=/var/cache/hagetmau-ecu/release4/flow
   RC_FIT_STAGE=routed openroad -no_init -no_splash -exit flow/rc_fit.tcl
   RC_FIT_STAGE=global openroad -no_init -no_splash -exit flow/rc_fit.tcl
-  $PYTHON_EXE flow/rc_fit.py $BUILD/rc_fit.csv --output flow/rc_fitted.tcl \
+  $PYTHON_EXE flow/rc_fit.py $BUILD/rc_fit.csv --output flow/rc_fitted.tcl --placement-output flow/rc_placement.tcl \
     --source "the fourth clean run's routed database (commit 9634545), 5_1_grt.odb and 5_2_route.spef"
   RC_FIT_STAGE=validate openroad -no_init -no_splash -exit flow/rc_fit.tcl
-  $PYTHON_EXE flow/rc_fit.py $BUILD/rc_fit.csv --output flow/rc_fitted.tcl \
+  $PYTHON_EXE flow/rc_fit.py $BUILD/rc_fit.csv --output flow/rc_fitted.tcl --placement-output flow/rc_placement.tcl \
     --source "the fourth clean run's routed database (commit 9634545), 5_1_grt.odb and 5_2_route.spef" \
     --endpoints $BUILD/rc_validate_endpoints.csv --paths $BUILD/rc_validate_paths.csv
