@@ -71,7 +71,8 @@
       "+test=resets +seed=3",
       "+test=ring_log",
       "+test=bist",
-      "+test=bist_stuck"
+      "+test=bist_stuck",
+      "+test=trial_select"
     ]
   },
   "spec": "doc/specification.rst",

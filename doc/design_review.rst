@@ -102,3 +102,42 @@ Each row is a fault that was shown with a concrete case against the specificatio
      - The log's drop rule was stated at an event's arrival, but the count is checked as the event leaves the six-entry queue. With 127 entries held, a PARITY_DEVICE verdict and a CORRECTED result that arrive in the same cycle give one entry and set overflow, where the rule dropped neither. With 128 entries held, an event that arrives as a pending LOG_DATA_HI read frees an entry is written, where the rule dropped it.
      - The rule is restated. An event is dropped when the queue is full as it arrives, or when the log holds 128 entries as it leaves the queue. The interface gives the cycles in which an event enters and leaves the queue, and the testbench models the queue.
      - ``ring_log`` (two events together at 127 entries, stray pads every cycle around a LOG_DATA_HI read as the log fills), the log model in each run that reads the log
+
+Review of the trial bank's split read
+-------------------------------------
+
+The change gives the syndrome store a read address for each of its reads. S is read at the next line's entry for the start, R at the finished line's entry for the select, and the select takes the finished line's S from the bank's own copy in the cycle of the last word, one cycle earlier than before. The cases below were worked through the RTL against the Hagetmau-ECU interface, and none of them gave a fault, so the table above has no row for the change. The RTL before and after the change gave the same value on every output port in every cycle of every run, at N = 4 and with the engine count set to 8 in a copy, compared outside the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - case
+     - why it holds
+     - covered by
+   * - The next line starts in the cycle of the last word, and its S replaces the bank's copy.
+     - The select's copy is loaded in the same cycle from the old value, and the start takes the new S from the store at the next line's entry as before.
+     - ``trial_select`` (second lines 2 to 16 cycles behind at N = 4), ``dead_device``, the engine count of every run
+   * - The next line has left the queue but has not started when the select reads R, so the start and select addresses differ.
+     - R is read at the finished line's entry, which holds until the next last word, at least 64/N cycles later. S is no longer read there.
+     - ``trial_select`` (the sweep of distances, at N = 4 and N = 8)
+   * - A line that becomes ready in the cycle after the last word starts in that cycle, which the split read would now allow.
+     - The start still waits for that cycle to pass, so the bank keeps its schedule. A copy without the wait let two trial lines leave 64/N + 1 cycles apart.
+     - ``trial_select`` (spacing check)
+   * - The select's S changes a cycle earlier.
+     - Its only reader, the candidate select, takes it only in the select cycle. Another line's select in the cycle after a last word would need two last words a cycle apart, but they are at least 64/N cycles apart.
+     - every run with trials
+   * - The finished line's syndrome row is written between its start and its select (entry reuse, a line dropped at a full hold buffer, a BIST line, a line that reads no key powers).
+     - A row is written only by a line that reads its key powers, at its own entry, and an entry takes a new line only after the old line's first output beat, which for a trial line follows its select. A dropped line and a BIST line read no powers, and BIST starts only with the hold buffer empty.
+     - ``trial_select`` (entries that wrap, drops during a trial), ``errors``, ``bist``
+   * - N = 4, where each engine makes two passes over the same S.
+     - The bank's copy is loaded only at a start, which cannot fall inside a trial.
+     - every run with trials
+   * - A core reset during a trial, or a ring reset.
+     - A last word in the first reset cycle loads the select's copy, but the reset clears the select's valid flags. After the reset the copy is loaded at the first last word. The ring reset does not reach the bank.
+     - ``trial_select`` (a core reset in each cycle of a trial, a ring reset under trials), ``resets``
+   * - ``scan_en`` or ``test_mode`` high.
+     - Every row then takes the write data in every cycle, before and after the change, and the Hagetmau-ECU interface requires both low in functional use. The change adds no flip-flop or clock gate, so the chains keep their length.
+     - none at the ports
+
+Five altered copies of the RTL were made to check ``trial_select``, and it failed on each of them: R read at the next line's entry, the select's S loaded a cycle late, loaded from the store at the next line's entry, or loaded at the next start, and the start allowed in the cycle after the last word. All but the last fail in every run that has trials. At N = 8, ``latency`` fails one directed check and ``ring_log`` two, before and after the change alike, because their timing is set for N = 4.

@@ -171,7 +171,7 @@ The multiplier structure was chosen at the first synthesis, as set out in `Multi
 Syndrome store
 ~~~~~~~~~~~~~~
 
-The syndrome store holds, for each of the 64 hold-buffer entries, S (64 bits), R (56 bits) and the key ID (6 bits). These 8,064 flip-flops are clock-gated by row and field, so that each field is clocked only in the cycle in which it is written. A row has two fields. S and the key ID form one, written in the cycle after beat 1. R forms the other, written from the R register of the MAC pipeline in cycle b+5 when the line needs trials. Two readers use the store. The trial bank reads the key ID of the entry that it takes next, and S and R of the line that it starts or has just finished. The key interlock compares all 64 key IDs with the key ID of a pending load.
+The syndrome store holds, for each of the 64 hold-buffer entries, S (64 bits), R (56 bits) and the key ID (6 bits). These 8,064 flip-flops are clock-gated by row and field, so that each field is clocked only in the cycle in which it is written. A row has two fields. S and the key ID form one, written in the cycle after beat 1. R forms the other, written from the R register of the MAC pipeline in cycle b+5 when the line needs trials. Two readers use the store. The trial bank reads the key ID of the entry that it takes next, S of the line that it starts and R of the line that has just finished, each at a read address of its own. The key interlock compares all 64 key IDs with the key ID of a pending load.
 
 Trial bank
 ~~~~~~~~~~
@@ -180,7 +180,7 @@ The trial bank takes the lines that need trials one at a time in hold-buffer ord
 
 The placement of S in device d's lanes has at most eight non-zero bits in a word (nibble 2w at bit 4d and nibble 2w+1 at bit 32+4d). An engine therefore multiplies each of the word's two nibbles by the power, shifts the two 67-bit products into the device's lanes, and adds them to its 127-bit sum in the same cycle. The sum stays unreduced until the pass ends, and one fold by the modulus in the next cycle gives the 56 bits for the select. With units kept, the first synthesis gives about 1,600 cells for each engine against an estimate of 1,200, and in the flattened netlist the engines share their products (see `Cell count`_).
 
-The engines run back to back. The key ID of the next line is read from the store as its entry leaves the queue. Its upper powers are read from ``u_key_hi`` in a free slot from the cycle in which the current line uses H^5 for the last time, and its lower powers from ``u_key_lo`` from the cycle of the current line's last word, so that each half reaches the power register after its last use. S is read from the store in the cycle before the line's first word, and S and R are read again after its last word for the select. The first word of the next line then enters the engines in the cycle after the last word of the current one. The schedules are in `Trial bank schedule`_.
+The engines run back to back. The key ID of the next line is read from the store as its entry leaves the queue. Its upper powers are read from ``u_key_hi`` in a free slot from the cycle in which the current line uses H^5 for the last time, and its lower powers from ``u_key_lo`` from the cycle of the current line's last word, so that each half reaches the power register after its last use. S is read from the store in the cycle before the line's first word and is kept in the bank, which passes it to the select with the line's last word. R is read from the store in the cycle after the last word. The first word of the next line then enters the engines in the cycle after the last word of the current one. The schedules are in `Trial bank schedule`_.
 
 A line takes one of the four slots of the correction FIFO in the output stage when it starts, and the bank does not start a line while all four are taken. The slot is given back when the select finds the line uncorrectable, or when the corrected line's second output beat has taken its correction. A line holds its slot for at least 15 cycles at N = 8 and 23 at N = 4, so back-to-back trials keep two slots in use. The other two let a corrected line wait 3 x 64/N - 7 cycles at the output behind earlier lines (17 at N = 8, 41 at N = 4) before the bank stalls, and the output then sets the pace in any case.
 
@@ -283,7 +283,7 @@ With beat 1 in cycle b, the first output beat is at the pins in cycle b+8, which
 Trial bank schedule
 -------------------
 
-A line that needs trials has its verdict registered in cycle b+6 and R in the syndrome store from the same cycle. Cycle t is the cycle in which the line's word 0 enters the engines. Each engine forms the product of a word and adds it to its unreduced sum in the same cycle, and the sum is reduced once per pass, in the cycle after the pass's last word. A power read from a key macro in cycle k is in the key-power register in cycle k+2. The bank starts a line in cycle t-1 once the line's upper powers have been read and a correction slot is free. A start cannot fall in the cycle after the last word of the line before, because the store's read port then serves the select. A line that is not ready to start with that last word therefore starts two cycles later at the earliest.
+A line that needs trials has its verdict registered in cycle b+6 and R in the syndrome store from the same cycle. Cycle t is the cycle in which the line's word 0 enters the engines. Each engine forms the product of a word and adds it to its unreduced sum in the same cycle, and the sum is reduced once per pass, in the cycle after the pass's last word. A power read from a key macro in cycle k is in the key-power register in cycle k+2. The bank starts a line in cycle t-1 once the line's upper powers have been read and a correction slot is free. A start cannot fall in the cycle after the last word of the line before, in which R of that line is read for the select. The read of R has its own address, so the store does not need the rule, but the bank keeps it to hold the schedule below, and with it the cycle in which each trial line leaves. A line that is not ready to start with that last word therefore starts two cycles later at the earliest.
 
 .. list-table:: N = 4
    :header-rows: 1
@@ -309,7 +309,7 @@ A line that needs trials has its verdict registered in cycle b+6 and R in the sy
    * - t+15 to t+18
      - ``u_key_lo`` read of the next line's lower powers
    * - t+16
-     - word 0 of the next line, sums of devices 4 to 7 reduced, S and R read for the select
+     - word 0 of the next line, sums of devices 4 to 7 reduced, R read for the select
    * - t+17
      - all eight h_d registered, select compare
    * - t+18
@@ -337,7 +337,7 @@ A line that needs trials has its verdict registered in cycle b+6 and R in the sy
    * - t+7 to t+10
      - ``u_key_lo`` read of the next line's lower powers
    * - t+8
-     - word 0 of the next line, all eight sums reduced, S and R read for the select
+     - word 0 of the next line, all eight sums reduced, R read for the select
    * - t+9
      - all eight h_d registered, select compare
    * - t+10
@@ -951,6 +951,10 @@ The testbench is self-checking and written from this specification and the Haget
      - one stuck bit in one macro model, set through the bench's fault package
      - the fail bit of that macro alone, pass clear
      -
+   * - ``trial_select``
+     - a second trial line at every distance from 2 to 3 x 64/N - 1 cycles behind a first with the bank idle, back-to-back trials while the entries wrap between lines that write no syndrome row or need no trial, corrections that wait for the output and for a correction slot, lines dropped at a full hold buffer during a trial, a ring reset under back-to-back trials, a core reset in each cycle of a trial
+     - outputs and log entries of every trial line, two trial lines leaving 64/N or at least 64/N + 2 cycles apart, both spacings met by the sweep
+     -
 
 Sign-off runs every run on the synthesized and the final netlist, which shows the BIST on the final netlist. Two short simulations of the project's own complete the plan: a scan shift through every chain, and a four-state simulation (Icarus) in which no control output is unknown after reset. The findings of the Hagetmau-ECU design review map onto these runs as follows:
 
@@ -961,6 +965,7 @@ Sign-off runs every run on the synthesized and the final netlist, which shows th
 * A short core reset that could repeat a ring access (S5) is the handshake sweep of ``resets`` at 50 ns.
 * A clean line right behind a corrected line that has just left (S6) is the sweep of spacings in ``latency``, and every run checks the exit cycle of every clean line.
 * The log's drop rule at 127 and 128 entries (S7) is the directed case of ``ring_log``, and each run that reads the log checks it against a model of its queue.
+* The split of the syndrome store's reads, with the select's S taken from the bank, is checked by ``trial_select``, which meets the select with the next line started, waiting or absent.
 
 Layout checks of the project
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -324,7 +324,7 @@ module hagetmau_ecu_tb;
       default: cycle_limit = 150_000;
     endcase
     if (!(test_name inside {"sustained", "latency", "dead_device", "errors", "keys", "resets",
-                            "ring_log", "bist", "bist_stuck"})) begin
+                            "ring_log", "bist", "bist_stuck", "trial_select"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -400,6 +400,14 @@ module hagetmau_ecu_tb;
     @(start_test);
     if (test_name == "bist_stuck") begin
       test_bist_stuck();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "trial_select") begin
+      test_trial_select();
       finish_bench();
     end
   end
@@ -626,11 +634,12 @@ module hagetmau_ecu_tb;
       want_corrected = out_line.normal.corrected;
       want_poison = out_line.normal.poison;
     end
+    // the message is built in two parts, because verilator reads a concatenated format as a number
     if (line_data != want || line_corrected != want_corrected || line_poison != want_poison)
-      fail($sformatf({"line %0d beat %0d (%s): got corrected %b poison %b data %h, ",
-                      "want corrected %b poison %b data %h"},
-                     out_line.id, beat, out_kind == 1 ? "bist" : event_name(out_line.normal.code),
-                     line_corrected, line_poison, line_data, want_corrected, want_poison, want));
+      fail({$sformatf("line %0d beat %0d (%s): got corrected %b poison %b data %h, ", out_line.id, beat,
+                      out_kind == 1 ? "bist" : event_name(out_line.normal.code), line_corrected, line_poison,
+                      line_data),
+            $sformatf("want corrected %b poison %b data %h", want_corrected, want_poison, want)});
   endfunction
 
   // latency, log event and the key interlock once a line starts to leave
@@ -2428,6 +2437,140 @@ module hagetmau_ecu_tb;
       fail($sformatf("dead device: %0d lines corrected, want 200", lines_corrected - corrected_before));
     log_read_all("dead device");
     check_counters("dead device");
+  endtask
+
+  // trial select: each trial line against its neighbours in the bank
+
+  function automatic item_t trial_item(logic [5:0] key, int index);
+    item_t item;
+    if (index % 5 == 4) begin
+      item = stimulus::line(key);
+      item.error = ERROR_TWO_DEVICES;
+      item.device = 3'(random_source::below(8));
+      item.device2 = 3'((int'(item.device) + 1 + random_source::below(7)) % 8);
+      item.pattern = random_source::error_nibbles();
+      item.pattern2 = random_source::error_nibbles();
+    end else begin
+      item = stimulus::device_error(key, random_source::below(8));
+    end
+    return item;
+  endfunction
+
+  task automatic test_trial_select();
+    item_t item;
+    int trial_cycles;
+    int pairs;
+    int base;
+    int spacing;
+    int back_to_back;
+    int later;
+    start_bench();
+    load_keys(0, 4);
+    learn_engines(6'd0);
+    log_read_all("trial_select, engines");
+    trial_cycles = 64 / engines;
+
+    // second line at every distance, bank idle before the first
+    pairs = 3 * trial_cycles - 1;
+    base = out_first_cycles.size();
+    for (int k = 2; k < pairs + 2; k++) begin
+      item = stimulus::device_error(6'(k % 4), random_source::below(8));
+      item.pre_idle = 16'd80;
+      send(item);
+      item = trial_item(6'((k + 1) % 4), k);
+      item.pre_idle = 16'(k - 2);
+      send(item);
+    end
+    drain();
+
+    // the second line starts with the first one's last word or two cycles later at the
+    // earliest, so with nothing else in the way the two leave 64/N or at least 64/N + 2
+    // cycles apart. A spacing of 64/N + 1 means a start in the cycle after the last word.
+    back_to_back = 0;
+    later = 0;
+    if (out_first_cycles.size() != base + 2 * pairs)
+      fail($sformatf("trial_select: %0d lines out of %0d pairs", out_first_cycles.size() - base, pairs));
+    for (int i = base; i + 1 < out_first_cycles.size(); i += 2) begin
+      spacing = int'(out_first_cycles[i + 1] - out_first_cycles[i]);
+      if (spacing == trial_cycles)
+        back_to_back++;
+      else if (spacing >= trial_cycles + 2)
+        later++;
+      else
+        fail($sformatf("trial_select: second trial line left %0d cycles after the first, %0d behind it at the pins",
+                       spacing, (i - base) / 2 + 2));
+    end
+    $display("trial_select: %0d second lines back to back, %0d later", back_to_back, later);
+    if (back_to_back == 0 || later == 0)
+      fail("trial_select: the sweep did not reach both sides of the select cycle");
+    log_read_all("trial_select, pairs");
+
+    // back-to-back trials over wrapping entries
+    for (int i = 0; i < 96; i++) begin
+      case (i % 6)
+        1: item = stimulus::line(6'd62);
+        4: begin
+          item = stimulus::line(6'(i % 4));
+          item.error = ERROR_PARITY;
+          item.pattern = random_source::error_nibbles();
+        end
+        5: item = stimulus::line(6'(i % 4));
+        default: item = trial_item(6'(i % 4), i);
+      endcase
+      send(item);
+    end
+    drain();
+    log_read_all("trial_select, wrapping entries");
+
+    // corrections waiting for the output
+    for (int i = 0; i < 8; i++)
+      send(trial_item(6'(i % 4), i));
+    for (int i = 0; i < 40; i++)
+      send(stimulus::line(6'(i % 4)));
+    for (int i = 0; i < 8; i++)
+      send(trial_item(6'(i % 4), i + 1));
+    for (int i = 0; i < 16; i++)
+      send(stimulus::line(6'(i % 4)));
+    drain();
+    log_read_all("trial_select, waiting corrections");
+
+    // drops at the entry of the line in trial
+    filler = stimulus::device_error(6'd1, 2);
+    for (int i = 0; i < 68; i++)
+      send(trial_item(6'(i % 4), i));
+    for (int round = 0; round < 4; round++) begin
+      item = stimulus::line(6'd2);
+      item.overflow = 1'b1;
+      send(item);
+      for (int i = 0; i < 3; i++)
+        send(trial_item(6'(i % 4), i + round));
+    end
+    drain();
+    log_read_all("trial_select, drops");
+
+    // ring reset under trials
+    for (int i = 0; i < 12; i++)
+      send(trial_item(6'(i % 4), i));
+    steps(40);
+    ring_reset_pulse(RESET_MIN_NS);
+    wait_ring_active();
+    drain();
+    log_read_all("trial_select, ring reset");
+
+    // core reset in each cycle of a trial
+    for (int offset = 0; offset < trial_cycles + 3; offset++) begin
+      for (int i = 0; i < 4; i++)
+        send(trial_item(6'(i), i));
+      steps(30 + offset);
+      core_reset_pulse(RESET_MIN_NS);
+      wait_core_active();
+      load_keys(0, 4);
+      for (int i = 0; i < 3; i++)
+        send(trial_item(6'(i + 1), i));
+      drain();
+    end
+    log_read_all("trial_select, core resets");
+    check_counters("trial_select");
   endtask
 
   // errors: every verdict, protocol errors and overflow

@@ -36,7 +36,7 @@ Timing, power and drop rest on the macros' typical-only Liberty, with a 10% dera
 
 The RTL is frozen. A later change to it needs a reason from a timing or layout report, a review or a failing test.
 
-Closed: the specification, interface and review table (second review's cases S6 and S7 included, each with a directed test); the reference model; the RTL at full size; the testbench with eleven runs, mutants and coverage; constraints for func, shift and bist, under the lock's limits; the flow from synthesis to GDS in one `make signoff`, which the release run took through every stage with no manual step (synthesis and placement byte for byte as in run F1, test-enable trees by place, clock trees, repair in every mode, detailed routing to no marker, the ECO round, final views and GDS); the hand-off views (`make handoff`, every readback passing on the release run's database) and the integration notes (`doc/integration.rst`).
+Closed: the specification, interface and review table (second review's cases S6 and S7 included, each with a directed test); the reference model; the RTL at full size; the testbench with twelve runs, mutants and coverage; constraints for func, shift and bist, under the lock's limits; the flow from synthesis to GDS in one `make signoff`, which the release run took through every stage with no manual step (synthesis and placement byte for byte as in run F1, test-enable trees by place, clock trees, repair in every mode, detailed routing to no marker, the ECO round, final views and GDS); the hand-off views (`make handoff`, every readback passing on the release run's database) and the integration notes (`doc/integration.rst`).
 
 Open:
 - Setup at SS misses in func and bist, so sign-off fails; the miss is the row `hagetmau_ecu:slack:setup/*/SS` in `signoff/pending`. Four clean runs, each after a different change to the ECO round, missed: by 1.4 ps on one endpoint in the release run (`u_trial.finish_valid` to `u_trial.select_residual[20]`, the best figure), by 5.5 ps on two in the second (a clock gate of the syndrome store), by 7.6 ps on five in the third and by 5.2 ps on five in the fourth (7.7 ps in all, `u_trial.finish_valid` to `u_trial.select_syndrome[3]`). Every miss lies on a path that the round timed at an estimate of a wire that routing made longer. The release run and the second clean run timed the round's new nets with no wire (EST-0027) and lost the swapped cells' wires at the incremental global route's end; the third timed the nets of cells swapped in threshold voltage at their placement estimate although their wires stay; the fourth reads those at the routed extraction, and missed where the round resized a load of a 27-load net, so that the net was routed again and came back longer than its estimate. The records say what a next attempt would change (`runs/fourth_clean_run.rst`).
