@@ -41,6 +41,12 @@ FINAL_FROM ?= 5_3_eco
 # corners loaded where hold is repaired
 REPAIR_CORNERS ?= slow fast
 
+# Setup margins at global route for detailed routing to start. Over the
+# fourth clean run's 200 worst endpoints, register paths read 19.5 ps worse
+# routed than at global route on average, and the pad_key_id port paths
+# 15.0 ps better (runs/stage_table.rst).
+ROUTE_REGISTER_MARGIN ?= 20
+ROUTE_PORT_MARGIN ?= -15
 export BUILD FINAL_FROM THREADS ROUTE_THREADS ROUTE_END_ITER ECO_END_ITER REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE ROUTE_REGISTER_MARGIN ROUTE_PORT_MARGIN
 
 STAMPS := $(BUILD)/stamps
@@ -133,10 +139,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt $(BUILD)/5_cts.odb
 	$(call run,5_1_grt,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/grt.tcl)
 
 # Detailed routing starts only when global route meets its setup margins in
-# every mode. Port paths read worse at global route than routed, and
-# register paths better (flow/route_gate.tcl).
-ROUTE_REGISTER_MARGIN ?= 20
-ROUTE_PORT_MARGIN ?= -10
+# every mode (flow/route_gate.tcl).
 .PHONY: route_gate_mode
 route_gate_mode:
 	$(call run,5_1_gate_$(MODE),$(OPENROAD) flow/route_gate.tcl)

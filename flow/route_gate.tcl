@@ -15,6 +15,9 @@ estimate_parasitics -global_routing
 # read 19.5 ps better on average (runs/stage_table.rst, runs/rc_fit.rst).
 set register_margin $::env(ROUTE_REGISTER_MARGIN)
 set port_margin $::env(ROUTE_PORT_MARGIN)
+if {![string is double -strict $register_margin] || ![string is double -strict $port_margin]} {
+  error "route gate: margins '$register_margin' and '$port_margin' are not numbers"
+}
 set ports {}
 foreach port [get_ports *] {
   dict set ports [get_full_name $port] 1
