@@ -71,7 +71,39 @@ foreach name {scan_en test_mode} {
     -location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$pin yMin]]] \
     -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
+# The registers that take pad_key_id, and the key-loaded flags that it
+# selects, are held by the AES ports in the south-west corner, under the low
+# key SRAM, while global placement places the rest around them. Placed by
+# their other loads, they sat 140 to 180 um east of the ports, and the port
+# path to u_ingress.open_loaded, with 400 ps left after its budget, spent
+# 210 ps in a buffer chain across the die (787d812's clean run, after the
+# tree). An inclusive region for them stopped global placement (GPL-0301).
+set pad_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern {u_ingress.open_loaded* u_ingress.open_pending* u_ingress.open_key* u_keys.loaded*} {
+    if {[string match $pattern $name]} {
+      lappend pad_registers $inst
+    }
+  }
+}
+if {[llength $pad_registers] != 72} {
+  error "pad registers: found [llength $pad_registers] of 72"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set index 0
+foreach inst $pad_registers {
+  set column [expr {$index % 12}]
+  set row [expr {$index / 12}]
+  $inst setLocation [expr {[um 3] + $column * [um 3]}] [expr {[um 1.08] + (2 * $row + 1) * $row_height}]
+  $inst setPlacementStatus LOCKED
+  incr index
+}
+
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+foreach inst $pad_registers {
+  $inst setPlacementStatus PLACED
+}
 
 source flow/scan_chains.tcl
 repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_$primary_vt/L]
