@@ -95,7 +95,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      - 0
      - 27,089 router markers
-     - 
+     - 0
      - :doc:`first_full_pass`
    * - F2, chains in tree order, delay cells for hold, clock tree and repair
      - clock tree
@@ -422,6 +422,24 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - routing, drc and lvs clean; no slew or capacitance miss
      - cell area 12,084 um2, 707,904 um of wire, 48.23 mW
      - :doc:`fourth_clean_run`
+   * - fifth clean run, one ``make signoff`` from a clean checkout (commit 787d812): the split read, the fanout limit, the fitted placement estimate, margins at every stage and the route gate
+     - global route; stopped at the route gate, whose margins the sub-make passed empty
+     - after the tree -47.8 (port path), global route register paths +30.57, port paths -10.71 (the gate's script run by hand)
+     - after the tree -47.8
+     - +5.0 at global route
+     - 0
+     - not routed
+     - 17,662 um2 design area at global route, 54%
+     - :doc:`fifth_clean_run`
+   * - probe of commit f6651c8's placement, from the same synthesis
+     - global route
+     - after the tree +19.54, global route register paths +31.42, port paths +30.14 (func and bist)
+     - 0 at global route
+     - +5.1 at global route
+     - 0
+     - not routed
+     - 17,599 um2 design area at global route, 54%
+     - commit f6651c8
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 
