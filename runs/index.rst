@@ -431,6 +431,15 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not routed
      - 17,662 um2 design area at global route, 54%
      - :doc:`fifth_clean_run`
+   * - sixth clean run, one ``make signoff`` from a clean checkout (commit ac6a7ed): the fifth run's flow with the route gate's margins passed
+     - ECO round; stopped in its rerouting when the session ended
+     - routed -17.07 (port path ``pad_key_id`` to ``u_ingress.open_loaded``); register paths +41.8 and better in the ECO round's routed view
+     - 
+     - +5.10 after the ECO round's repair
+     - 0
+     - 1 marker after detailed routing
+     - 720,812 um of wire
+     - :doc:`sixth_clean_run`
    * - probe of commit f6651c8's placement, from the same synthesis
      - global route
      - after the tree +19.54, global route register paths +31.42, port paths +30.14 (func and bist)
