@@ -42,11 +42,12 @@ FINAL_FROM ?= 5_3_eco
 REPAIR_CORNERS ?= slow fast
 
 # Setup margins at global route for detailed routing to start. Over the
-# fourth clean run's 200 worst endpoints, register paths read 19.5 ps worse
-# routed than at global route on average, and the pad_key_id port paths
-# 15.0 ps better (runs/stage_table.rst).
+# 200 worst endpoints, register paths read 9.7 to 20.0 ps worse routed than
+# at global route on average (runs/stage_table.rst, runs/sixth_clean_run.rst,
+# runs/seventh_clean_run.rst); the pad_key_id port paths have read both
+# better and worse routed, so they are held to the same margin.
 ROUTE_REGISTER_MARGIN ?= 20
-ROUTE_PORT_MARGIN ?= -15
+ROUTE_PORT_MARGIN ?= 20
 export BUILD FINAL_FROM THREADS ROUTE_THREADS ROUTE_END_ITER ECO_END_ITER REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE ROUTE_REGISTER_MARGIN ROUTE_PORT_MARGIN
 
 STAMPS := $(BUILD)/stamps

@@ -8,11 +8,14 @@ read_constraints $mode
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# Register paths and port paths are held to different margins. The global
-# route's estimate puts the clock arrivals 21 to 36 ps later than the routed
-# extraction, so a port path, whose budget counts from the registers' mean
-# arrival, reads worse here by about that much, while the register paths
-# read 19.5 ps better on average (runs/stage_table.rst, runs/rc_fit.rst).
+# Register paths and port paths are held to margins of their own. The
+# global route's estimate puts the clock arrivals 21 to 36 ps later than the
+# routed extraction (runs/rc_fit.rst), and a port path's budget counts from
+# the registers' mean arrival, so a port path can read better or worse routed
+# than here: the pad_key_id port path read 15.0 ps better routed in the fourth
+# clean run, 6.7 ps worse in the sixth and 18.4 ps better in the seventh
+# (runs/sixth_clean_run.rst, runs/seventh_clean_run.rst). The Makefile holds
+# both to 20 ps.
 set register_margin $::env(ROUTE_REGISTER_MARGIN)
 set port_margin $::env(ROUTE_PORT_MARGIN)
 if {![string is double -strict $register_margin] || ![string is double -strict $port_margin]} {

@@ -68,7 +68,7 @@ The sign-off command `signoff` must be installed on the machine, with OpenROAD, 
 | `make handoff` | the hand-off views from the final database into `build/handoff/`: GDS with fill, abstract LEF, Liberty models at SS, TT and FF, netlists with and without supplies, SPEF and the SDC of each mode, each read back by a tool that uses it (`doc/integration.rst`) |
 | `make units` | the placement picture by unit, `build/flow/reports/units.png`, from the final database |
 | `make synth floorplan pdn place cts grt route eco final gds` | the flow stages, each saving a checkpoint under `build/flow/`; `ROUTE_END_ITER=N` (20 unless given) ends detailed routing after pass N, counted from 0, and `ECO_END_ITER` (12) the ECO round's router |
-| `ROUTE_REGISTER_MARGIN`, `ROUTE_PORT_MARGIN` | the route gate's setup margins at global route (20 ps on register paths and -15 ps on port paths unless given), which detailed routing waits for in every mode; a mode under either margin stops the flow before routing, with `build/flow/reports/route_gate_MODE.missed.txt` |
+| `ROUTE_REGISTER_MARGIN`, `ROUTE_PORT_MARGIN` | the route gate's setup margins at global route (20 ps on register paths and on port paths unless given), which detailed routing waits for in every mode; a mode under either margin stops the flow before routing, with `build/flow/reports/route_gate_MODE.missed.txt` |
 | `make final FINAL_FROM=5_2_route` | the final views from the routed database without the ECO round; by default they come from the ECO round (`5_3_eco`), which repairs slew, setup and hold on the routed database against its own extracted parasitics and routes again only the changed cells' nets |
 | `make report` | timing of the placed design in each mode |
 | `make check` | the layout check on the placed database, and the grid's feed points against the sign-off configuration |
