@@ -42,8 +42,10 @@ FINAL_FROM ?= 5_3_eco
 REPAIR_CORNERS ?= slow fast
 
 # Setup margins at global route for detailed routing to start. Over the
-# 200 worst endpoints, register paths read 9.7 to 20.0 ps worse routed than
-# at global route on average (runs/stage_table.rst, runs/sixth_clean_run.rst,
+# 200 worst endpoints, register paths read 19.5 ps worse routed than at
+# global route on average in the fourth clean run (runs/stage_table.rst), and
+# 9.7 and 20.0 ps better in the sixth and seventh, with the fanout limit and
+# the fitted placement estimate (runs/sixth_clean_run.rst,
 # runs/seventh_clean_run.rst); the pad_key_id port paths have read both
 # better and worse routed, so they are held to the same margin.
 ROUTE_REGISTER_MARGIN ?= 20

@@ -449,6 +449,15 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not routed
      - 17,599 um2 design area at global route, 54%
      - commit f6651c8
+   * - seventh clean run, one ``make signoff`` from a clean checkout (commit 2e45c52): f6651c8's placement of the ``pad_key_id`` registers by their ports
+     - sign-off started; its outputs lost with the build folder when the session ended
+     - global route register paths +31.42, port paths +30.14; routed before the ECO round +41.96 (func at SS, the flow's readings)
+     - 
+     - +5.06 after the ECO round's repair
+     - 0
+     - 1 marker after detailed routing
+     - 725,145 um of wire after the ECO round
+     - :doc:`seventh_clean_run`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 
