@@ -216,7 +216,7 @@ Resets
      - 50 ns, with both clocks running
    * - start of reset
      - the domain is in reset from the second rising edge of ``core_clk`` after the fall, and the outputs take their reset values on the third
-     - the domain is in reset from the second rising edge of ``ring_clk`` after the fall, and then ignores ``ring_in_valid`` and holds ``ring_out_valid`` low
+     - the domain is in reset from the second rising edge of ``ring_clk`` after the fall, and then ignores ``ring_in_valid``; a packet sampled on the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls is still forwarded, and ``ring_out_valid`` is low from the third
    * - end of reset
      - second rising edge of ``core_clk`` after the rise, with ``key_ready`` and the 64 initial credits in the next cycle
      - packets are taken from the third rising edge of ``ring_clk`` after the rise

@@ -284,7 +284,7 @@ Output port
 
 Lines leave in the order in which they arrived, as two beats in consecutive cycles, beat 1 with ``line_last`` high. ``line_corrected`` and ``line_poison`` hold the same value on both beats of a line and are low when ``line_valid`` is low. ``line_data`` is zero when ``line_valid`` is low. The decrypt stage cannot stall the output.
 
-A clean line whose beat 1 is at the pins in cycle c leaves with beat 0 at the pins in cycle c+8, or two cycles after the first output beat of the line before it if that is later. A clean line right behind a corrected line whose first beat left in cycle c+7 therefore leaves in c+9. A line that needs trials leaves after them, and the trial bank completes one corrected line every 64/N cycles with N trial engines, which is every 16 cycles with the four engines of this block. Lines behind a corrected line wait for it, since the order is kept.
+A clean line whose beat 1 is at the pins in cycle c leaves with beat 0 at the pins in cycle c+8, or two cycles after the first output beat of the line before it if that is later. Every line that needs no trial, whatever its verdict and BIST lines included, leaves by the same rule. A clean line right behind a corrected line whose first beat left in cycle c+7 therefore leaves in c+9. A line that needs trials leaves after them, and the trial bank completes one corrected line every 64/N cycles with N trial engines, which is every 16 cycles with the four engines of this block. Lines behind a corrected line wait for it, since the order is kept.
 
 Register ring
 -------------
@@ -310,11 +310,11 @@ The ring links the 24 blocks of the processor and a ring master. Each node forwa
      - data
      - write data, or read data in a reply
 
-A node forwards a request with a non-zero hop count, with the count reduced by one, and forwards a reply unchanged. A request with a hop count of zero is for this node. The node takes it, performs the access, and later sends a reply in its place with the same address, a hop count of zero, the read data (zero for a write) and the status. At most one request may be outstanding on the whole ring: the master waits for each reply before it sends the next request.
+A node forwards a request with a non-zero hop count, with the count reduced by one, and forwards a reply unchanged. A request with a hop count of zero is for this node. The node takes it, performs the access, and later sends a reply in its place with the same address, a hop count of zero, the read data (zero for a write and in a reply with status error) and the status. A ring-domain register is read or written in the cycle in which its request arrives. At most one request may be outstanding on the whole ring: the master waits for each reply before it sends the next request.
 
-The outcome of rule breaks is defined as follows. A request for this node that arrives while the node is still serving an earlier one is dropped and sets the overrun bit of RING_STATUS. The node serves a request from its arrival until at most 4 cycles after its reply has left, so a request that arrives later than that is always taken. When a reply is ready in a cycle in which a packet is also being forwarded, the forwarded packet goes first and the reply leaves in the first cycle with nothing to forward.
+The outcome of rule breaks is defined as follows. A request for this node that arrives while the node is still serving an earlier one is dropped and sets the overrun bit of RING_STATUS. The node serves a request from its arrival until at most 4 cycles after its reply has left, so a request that arrives later than that is always taken. After an access to a core-domain register this needs ``core_clk`` running. It must run from the request's arrival until 4 ``ring_clk`` cycles after the reply has left, or the node stays busy and drops every request until it runs again. When a reply is ready in a cycle in which a packet is also being forwarded, the forwarded packet goes first and the reply leaves in the first cycle with nothing to forward.
 
-A reply to an access of a ring-domain register leaves within 4 ``ring_clk`` cycles of the request's arrival. A reply to an access of a core-domain register leaves within 16 ``ring_clk`` cycles while the core clock runs, except for the log registers while the log is being written at full rate, which may take longer. While the core domain is in reset, as shown by RING_STATUS, an access to a core-domain register is not performed and its reply, with status error, leaves within 4 cycles. An access that is in progress when the core reset begins gets status good if the core domain performed it first, and status error otherwise, within 4 cycles of RING_STATUS showing the reset. An access performed less than one ``ring_clk`` cycle before ``core_rst_n`` falls may get either status, and the reset clears its effect in either case.
+A reply to an access of a ring-domain register leaves within 4 ``ring_clk`` cycles of the request's arrival. A reply to an access of a core-domain register leaves within 16 ``ring_clk`` cycles while the core clock runs, except for reads of LOG_DATA_LO and LOG_DATA_HI, which wait while the log is written in consecutive cycles and may take longer. While the core domain is in reset, as shown by RING_STATUS, an access to a core-domain register is not performed and its reply, with status error, leaves within 4 cycles. An access that is in progress when the core reset begins gets status good if the core domain performed it first, and status error otherwise, within 4 cycles of RING_STATUS showing the reset. An access performed less than one ``ring_clk`` cycle before ``core_rst_n`` falls may get either status, and the reset clears its effect in either case.
 
 Registers
 ---------
@@ -337,8 +337,8 @@ Registers are 32 bits. An access to an address that is not listed gets a reply w
    * - 0x01
      - RING_STATUS
      - ring
-     - RO, W1C
-     - bit 0: the core domain is in reset; bit 1: overrun, cleared by writing 1
+     - R, W1C
+     - bit 0: the core domain is in reset; bit 1: overrun, cleared by writing 1; a write gets status good
    * - 0x02
      - SCRATCH
      - ring
@@ -398,12 +398,12 @@ Registers are 32 bits. An access to an address that is not listed gets a reply w
      - LOG_DATA_HI
      - core
      - RO
-     - bits 63:32 of the oldest entry, which the read then removes
+     - bits 63:32 of the oldest entry, which the read then removes; zero, and nothing is removed, when the log is empty
    * - 0x23
      - LOG_CLEAR
      - core
      - WO
-     - any write empties the log and clears overflow
+     - any write empties the log and the event queue and clears overflow. Events raised while the write is in progress may be kept or discarded.
 
 The line counters wrap at 2^32 and are cleared by the core reset. They count a line in the cycle of its first output beat. The fail bits of BIST_STATUS are in the order ``u_key_hi``, ``u_key_lo``, ``u_hold_0`` to ``u_hold_7`` and ``u_log``, from bit 4. Done means that a BIST has ended since the core reset, and pass that it found no fault. Refused is set when a start request is refused and cleared by an accepted one. An accepted start clears done, pass and the fail bits.
 
@@ -424,11 +424,11 @@ The log holds up to 128 events of 64 bits in arrival order, in the ``u_log`` mem
    * - 56:51
      - key ID of the line's pad (of the stray pad for STRAY_PAD, of the dropped beat 0's pad for OVERFLOW), zero without a pad
    * - 50:45
-     - hold-buffer entry of the line, zero for STRAY_PAD and OVERFLOW
+     - hold-buffer entry of the line, zero for STRAY_PAD and OVERFLOW. After the core reset, lines take entries from 0 in order, wrapping after 63.
    * - 44:32
      - zero
    * - 31:0
-     - time stamp: the count of core cycles since the core reset, wrapping at 2^32, taken when the event leaves the queue for the memory, so stamps never decrease from one entry to the next
+     - time stamp: the count of core cycles since the core reset, wrapping at 2^32, taken when the event leaves the queue for the memory, so each stamp is larger than the one before, except where the count wraps
 
 .. list-table::
    :header-rows: 1
@@ -454,14 +454,14 @@ The log holds up to 128 events of 64 bits in arrival order, in the ``u_log`` mem
    * - 9
      - OVERFLOW
 
-Events pass through a queue of six entries ahead of the memory, which takes one event a cycle. An event enters the queue two cycles after its stray pad or dropped beat 0 is at the pins, seven cycles after beat 1 of the line whose verdict it reports, and, for the outcome of a trial, two cycles before the line's first output beat, or earlier if the line waited for the line before it to leave. It leaves the queue in the next cycle, or later behind other events, and its time stamp is the count of that cycle, which is zero in the cycle before ``key_ready`` first rises after the core reset. An event is dropped, and sets overflow, when the queue is full as it enters or when the log holds 128 entries as it leaves the queue. Two events that enter together while 127 entries are held therefore give one entry and set overflow. An event that enters while 128 entries are held is written if a read of LOG_DATA_HI frees an entry before it leaves. The read frees its entry in a cycle between the arrival of its request and its reply, which the ports do not show. The queue fills only when events arrive in most cycles, as stray pads can. Events that arise in the same cycle are written in a free order, and the log writes take precedence over ring reads of the log, which then wait.
+Events pass through a queue of six entries ahead of the memory, which takes one event a cycle. An event enters the queue two cycles after its stray pad or dropped beat 0 is at the pins, seven cycles after beat 1 of the line whose verdict it reports, and, for the outcome of a trial, two cycles before the line's first output beat, or earlier if the line waited for the line before it to leave. It leaves the queue in the next cycle, or later behind other events, and its time stamp is the count of that cycle, which is zero in the cycle before ``key_ready`` first rises after the core reset. An event is dropped, and sets overflow, when the queue is full as it enters (six events held at the start of that cycle, even if one leaves in it) or when the log holds 128 entries as it leaves the queue. Two events that enter together while 127 entries are held therefore give one entry and set overflow. An event that enters while 128 entries are held is written if a read of LOG_DATA_HI frees an entry before it leaves. The read frees its entry in a cycle between the arrival of its request and its reply, which the ports do not show. The queue fills only when events arrive in most cycles, as stray pads can. Events that arise in the same cycle are written in a free order, and the log writes take precedence over ring reads of the log, which then wait.
 
 Memory BIST
 -----------
 
 Writing 1 to bit 0 of BIST_CTRL requests a BIST start. The request is refused, and BIST_STATUS shows refused, when any line is held or half received in the cycle before the request reaches the core domain, because the block checks its registered state. Since a line is held from the cycle of its beat 0, a beat 0 at the pins in the cycle before the request arrives also refuses it. A line whose beat 0 is at the pins in the cycle in which the request arrives is a normal line, and BIST waits for it as for any other. A request while BIST is running is ignored.
 
-An accepted start lowers ``key_ready`` and marks every line that arrives from then on as a BIST line, which leaves in order with zero data and ``line_poison`` and returns its credit, but is never written to a memory, tried or logged. BIST lines are counted in LINES_POISONED. The macros are switched to BIST only when no other line, trial or pending key load remains. All macro enables are held off for 16 core cycles before and after each switch. BIST then runs March C- on all eleven macros at core speed, switches the macros back, marks every key ID unloaded and empties the log, shows done, pass and the fail bits in BIST_STATUS and raises ``key_ready``. Lines that arrive after that are normal lines, poisoned as UNLOADED_KEY until their keys are loaded again. A BIST takes about 1,400 core cycles.
+An accepted start lowers ``key_ready`` and marks every line that arrives from then on as a BIST line, which leaves in order with zero data and ``line_poison`` and returns its credit, but is never written to a memory, tried or logged. BIST lines are counted in LINES_POISONED. The macros are switched to BIST only when no other line, trial or pending key load remains. All macro enables are held off for 16 core cycles before and after each switch. BIST then runs March C- on all eleven macros at core speed, switches the macros back, marks every key ID unloaded, empties the log and clears overflow, shows done, pass and the fail bits in BIST_STATUS and raises ``key_ready``. Lines that arrive after that are normal lines, poisoned as UNLOADED_KEY until their keys are loaded again. A BIST takes about 1,400 core cycles.
 
 While BIST is running, reads of LOG_DATA_LO and LOG_DATA_HI get status error.
 
@@ -472,6 +472,6 @@ Resets
 
 The core reset clears the whole core domain: lines held and in flight are lost, the trial bank and log are emptied, every key ID becomes unloaded, the line counters and BIST_STATUS are cleared and a BIST in progress stops. The controller, the AES block and the decrypt stage are reset with it. The outputs take their reset values on the third rising edge of ``core_clk`` after ``core_rst_n`` falls. They are not defined before that, and a transfer offered in those cycles is lost with the reset. It leaves reset on the second rising edge of ``core_clk`` after ``core_rst_n`` rises, and ``key_ready`` and the 64 credits start in the next cycle. While the core domain is in reset the block takes no line, pad or key load.
 
-The ring reset clears the ring node and the ring-domain registers. A packet in the node is lost, and an access to a core-domain register that is in progress may or may not be performed. Lines, keys, the log and BIST carry on. The node takes packets from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and ignores ``ring_in_valid`` before that.
+The ring reset clears the ring node and the ring-domain registers. A packet in the node is lost, and an access to a core-domain register that is in progress may or may not be performed. Lines, keys, the log and BIST carry on. A packet sampled on the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls is still forwarded, and ``ring_out_valid`` is low from the third. The node takes packets from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and ignores ``ring_in_valid`` before that.
 
 Either reset clears both halves of every handshake between the two clock domains, so no request or reply survives a reset on either side.

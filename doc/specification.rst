@@ -203,7 +203,7 @@ Register ring
 
 The ring node runs on ``ring_clk``. It registers each incoming packet and forwards it one cycle later, with the hop count reduced for a request, unless the packet is a request with a hop count of zero. Such a request is taken, and the node is then busy with it. An access to a ring-domain register completes in the ring domain. An access to a core-domain register is passed to the core domain through a four-phase handshake. The ring side raises a request level with the address and data held stable, the core side performs the access and raises an acknowledge level with the read data held stable, and both levels then fall in turn. Each level crosses through a two-stage synchronizer.
 
-The reply waits in a register of its own and leaves in the first cycle in which nothing is being forwarded. The node stays busy until its reply has left and, after a core-domain access, until the handshake is idle again, at most 4 ``ring_clk`` cycles after the reply left. A request for the node that arrives while it is busy is dropped and sets the overrun bit. A request that arrives five or more cycles after the previous reply left is always taken. A ring of 24 nodes has a round trip longer than that, so a master that waits for each reply never meets a busy node.
+The reply waits in a register of its own and leaves in the first cycle in which nothing is being forwarded. The node stays busy until its reply has left and, after a core-domain access, until the handshake is idle again, at most 4 ``ring_clk`` cycles after the reply left while ``core_clk`` runs. A request for the node that arrives while it is busy is dropped and sets the overrun bit. A request that arrives five or more cycles after the previous reply left is always taken. A ring of 24 nodes has a round trip longer than that, so a master that waits for each reply never meets a busy node.
 
 RING_STATUS bit 0 is the core reset synchronized into the ring domain. While it is set, a request for a core-domain register is answered at once with status error and never reaches the handshake. When the core reset is asserted during a core-domain access, the reply has status good if the acknowledge reached the ring domain before the synchronized reset, and status error otherwise, also when both arrive in the same ``ring_clk`` cycle. An access that the core side performed less than one ``ring_clk`` cycle before ``core_rst_n`` fell can therefore be answered either way, and the reset clears its effect in both cases. Either way the reply leaves within 4 ``ring_clk`` cycles after RING_STATUS shows the core domain in reset.
 
@@ -212,7 +212,7 @@ Error log
 
 Each event is registered at its source and again on entry to the log, and then waits in a six-entry queue ahead of ``u_log``, from which one event a cycle is written. STRAY_PAD and OVERFLOW are raised by the ingress, the protocol events, PARITY_DEVICE and UNCORRECTABLE without trial by the verdict stage, and the outcome of a trial by the select. Each source raises at most one event a cycle, so at most three arrive together, and six entries hold two such cycles in a row. With a controller and AES block that keep the protocol, the verdict stage raises at most one event every two cycles and the select one every 64/N cycles, so the queue never fills. An event that finds the queue full as it arrives is dropped and sets the log's overflow bit. So is one that finds 128 entries in ``u_log`` as it leaves the queue, since the count is checked there. Two events that arrive together with 127 entries held therefore give one entry and set overflow, and an event that arrives with 128 entries held is written if a LOG_DATA_HI read frees an entry before the event leaves the queue.
 
-``u_log`` is a circular buffer with a read pointer, a write pointer and an 8-bit count. The time stamp is a 32-bit count of core cycles from the end of the core reset, taken as the entry leaves the queue, one cycle before the memory write. A read of LOG_DATA_LO or LOG_DATA_HI reads the oldest entry from ``u_log`` in a cycle with no log write, and a read of LOG_DATA_HI also advances the read pointer. While BIST runs the queue is not emptied into ``u_log``, so events raised then are not written, and the end of BIST clears the queue, the pointers and the count.
+``u_log`` is a circular buffer with a read pointer, a write pointer and an 8-bit count. The time stamp is a 32-bit count of core cycles from the end of the core reset, taken as the entry leaves the queue, one cycle before the memory write. A read of LOG_DATA_LO or LOG_DATA_HI reads the oldest entry from ``u_log`` in a cycle with no log write, and a read of LOG_DATA_HI also advances the read pointer. While BIST runs the queue is not emptied into ``u_log``, so events raised then are not written, and the end of BIST clears the queue, the pointers, the count and overflow.
 
 Memory BIST
 ~~~~~~~~~~~
