@@ -74,7 +74,7 @@ for (_, number), (_, name) in zip(numbered, named):
 # cells the flow added: tree, repair, hold, port, scan-enable, test-tree and
 # macro clock buffers
 flow_names = re.compile(
-    r"(place|hold|input|output|wire|load_slew|rebuffer|clone|clkload|gate_delay_buffer|skew_buffer)\d+"
+    r"(place|hold|input|output|wire|load_slew|rebuffer|clone|fanout|clkload|gate_delay_buffer|skew_buffer)\d+"
     r"|clkbuf_\w+|delaybuf_\d+_\w+|eco_(port_hold|slew)_\d+"
     r"|(scan_in_\d+|scan_en|test_mode)_buffer\d*|u_\w+_clock_buffer"
     r"|(scan_en|test_mode|test_enable)_tree_\d+_\d+")
