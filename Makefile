@@ -34,9 +34,12 @@ ROUTE_END_ITER ?= 20
 # the last pass of the ECO round's router, counted from 0
 ECO_END_ITER ?= 12
 
-# the database that fill and the final views start from: 5_3_eco after the
-# ECO round, or the routed one (5_2_route)
-FINAL_FROM ?= 5_3_eco
+# the database that fill and the final views start from: 5_4_hold after the
+# ECO round and its hold check, 5_3_eco, or the routed one (5_2_route)
+FINAL_FROM ?= 5_4_hold
+
+# hold margin at the fast corner of the last hold check, in ps
+HOLD_MARGIN ?= 3
 
 # corners loaded where hold is repaired
 REPAIR_CORNERS ?= slow fast
@@ -50,7 +53,7 @@ REPAIR_CORNERS ?= slow fast
 # better and worse routed, so they are held to the same margin.
 ROUTE_REGISTER_MARGIN ?= 20
 ROUTE_PORT_MARGIN ?= 20
-export BUILD FINAL_FROM THREADS ROUTE_THREADS ROUTE_END_ITER ECO_END_ITER REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE ROUTE_REGISTER_MARGIN ROUTE_PORT_MARGIN
+export BUILD FINAL_FROM HOLD_MARGIN HOLD_IN HOLD_OUT THREADS ROUTE_THREADS ROUTE_END_ITER ECO_END_ITER REPAIR_IN REPAIR_OUT MODE RTL_FILES VT_LIST CLOCK_PERIOD_PS UTILIZATION IR_CELL_MW SDC_DIR MODES PLACE_MODE ROUTE_REGISTER_MARGIN ROUTE_PORT_MARGIN
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -58,7 +61,7 @@ MACRO_LIBS := $(BUILD)/lib/fakeram7_64x256.lib $(BUILD)/lib/fakeregfile_64x64.li
 MODE_SDC := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
 SDC_FILES := $(sort $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl))
 
-.PHONY: synth lib floorplan pdn ir_floorplan place cts grt route eco final gds report picture check FORCE
+.PHONY: synth lib floorplan pdn ir_floorplan place cts grt route eco hold final gds report picture check FORCE
 
 synth: $(BUILD)/1_synth.v
 lib: $(MACRO_LIBS)
@@ -70,6 +73,7 @@ cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+hold: $(BUILD)/5_4_hold.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 report: $(BUILD)/reports/timing.txt
@@ -172,6 +176,23 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.sp
 	$(call run,5_3_eco,CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) flow/eco.tcl)
 	$(call run,5_3_eco_route,{ status=1; for try in 1 2 3 4 5 6; do \
 	  $(OPENROAD) flow/eco_route.tcl && { status=0; break; }; [ $$? -eq 3 ] || break; done; [ $$status -eq 0 ]; })
+
+# Hold at the fast corner alone, one mode a session, on the ECO round's
+# extraction; cells on a short path take a slower implant, so nothing is
+# routed again (flow/eco_hold.tcl).
+$(STAMPS)/hold: FORCE
+	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/extract.tcl flow/modes.tcl flow/eco_repair.tcl flow/eco_hold.tcl $(MODE_SDC) $(SDC_FILES),$(MODES) $(HOLD_MARGIN))
+$(BUILD)/5_4_hold.odb: $(STAMPS)/hold $(BUILD)/5_3_eco.odb
+	$(call run,5_4_extract,EXTRACT_IN=$(BUILD)/5_3_eco.odb EXTRACT_OUT=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/extract.tcl)
+	@previous=$(BUILD)/5_3_eco.odb; \
+	for mode in $(MODES); do \
+	  $(MAKE) --no-print-directory hold_mode MODE=$$mode HOLD_IN=$$previous HOLD_OUT=$(BUILD)/5_4_hold_$$mode.odb || exit 1; \
+	  previous=$(BUILD)/5_4_hold_$$mode.odb; \
+	done; cp $$previous $@
+
+.PHONY: hold_mode
+hold_mode:
+	$(call run,5_4_hold_$(MODE),CORNERS=fast HOLD_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/eco_hold.tcl)
 
 $(STAMPS)/final: FORCE
 	$(call stamp,flow/setup.tcl flow/rc_placement.tcl flow/final.tcl,$(FINAL_FROM))
