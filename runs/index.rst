@@ -458,6 +458,15 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 1 marker after detailed routing
      - 725,145 um of wire after the ECO round
      - :doc:`seventh_clean_run`
+   * - eighth clean run, one ``make signoff`` from a clean checkout (commit c18241c): the seventh run's flow with the route gate's port margin at 20 ps
+     - sign-off; SIGNOFF FAIL on slack (hold at FF) and record
+     - +41.93 at SS (func and bist)
+     - 0
+     - -0.13 at FF on one endpoint, every mode; +5.85 at SS
+     - 0
+     - routing, drc and lvs clean
+     - cell area 12,121 um2, 725,145 um of wire, 47.80 mW
+     - :doc:`eighth_clean_run`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 
