@@ -3,7 +3,9 @@ Hagetmau-ECU integration notes
 
 Hagetmau-ECU is placed in the processor as a hard macro, one for each DDR5 subchannel and 24 in all. Every copy is the same layout, because the register ring reaches a node by its hop count and no pin sets an address. The macro is 204 x 165 um (33,660 um2). Its signal pins lie on the outline on M4 and M5, its supply pins on M9 under the bumps, and a keep-out for the chip's voltage and temperature sensor sits in its lower half. Inside, signals use M2 to M7, and M8 and M9 carry the supply only.
 
-Every place, layer and figure below comes from the final database of the release run, release 1.0, which the flow of commit 905c0dc made from a clean checkout in one ``make signoff`` (``build/flow/6_final.odb`` as that run left it, SHA-256 beginning b3ac3a30), and from the whole sign-off run that the same ``make signoff`` ran on it. The run record "Release 1.0 run" describes both. Pin places and layers were read from the database with OpenROAD. The block is not signed off (`Not signed off`_).
+Every place, layer and figure below comes from the final database of release 1.1, which commit fb1bc6e's ``make signoff`` made on the build folder of the eighth clean run, a fresh clone of commit c18241c, by running the hold check after the ECO round and making the final views and the GDS again (``build/flow/6_final.odb``, SHA-256 beginning f8e4e549), and from the whole sign-off run that the same ``make signoff`` ran on it. The run record "Release 1.1 run" describes both. Pin places and layers were read from the database with OpenROAD.
+
+The block is signed off (`Sign-off`_).
 
 Outline and layers
 ------------------
@@ -171,7 +173,7 @@ Drivers and loads
    * - every output
      - 5 fF of load
 
-These hold in the constraints of all three modes and in the sign-off limits. Every signal input pin drives one cell inside the block. On 797 of them it is a hold delay cell (``HB4xp67``), because a minimum input delay of zero needs hold delay on most data paths (415 bits of ``key_data``, all of ``pad_data`` and ``rd_data``, 57 of ``rd_ecc``, 4 of ``ring_in_data`` and 9 of ``scan_in``). The ECO round added 9 delay cells (``HB4xp67``) on internal paths and 70 (``HB1xp67``) on port paths, for hold at 65 registers: 46 bits of ``u_keys.hold_data``, 17 ingress beat registers (13 of ``u_ingress.beat_data`` and 4 of ``u_ingress.beat_ecc``) and two scan inputs of the syndrome store. Each of these cells sits at the input on its hold path that has the most setup slack. For the 46 bits of ``u_keys.hold_data`` that input lies ahead of the register, at the ``AND3x1`` or ``AND3x2`` through which the ``key_data`` bit enters the register's load logic, so the cell delays only the branch from ``key_data`` (48 cells, two in series on ``key_data[172]`` and on ``key_data[214]``). The other 22 cells sit at the register, 17 at the D pins of the ingress registers and 5 at the two scan inputs (three in series from ``scan_in[4]``, two from ``scan_in[1]``). The controls with a wide fan-out (``rd_valid``, ``rd_last``, ``pad_valid``, ``pad_key_id``) drive a ``BUFx12f`` or ``BUFx16f``, ``key_valid`` a ``BUFx12``, ``scan_en`` and ``test_mode`` a ``BUFx4`` in front of their buffer trees (`Scan`_), and the other inputs a ``BUFx2``. ``core_clk`` drives two ``BUFx12f`` (its tree's root and a delay buffer) and ``ring_clk`` one. Every output pin is driven by a ``BUFx2`` of its own behind a flip-flop. Sign-off found no port pin above the slew limit of 0.32 ns. A weaker driver or a larger load was not timed, and the Liberty views give the pin capacitances and the block's own arrival times.
+These hold in the constraints of all three modes and in the sign-off limits. Every signal input pin drives one cell inside the block. On 801 of them it is a hold delay cell (``HB4xp67``), because a minimum input delay of zero needs hold delay on most data paths (all of ``pad_data`` and ``rd_data``, 398 bits of ``key_data``, 53 of ``rd_ecc``, 23 of ``ring_in_data``, 9 of ``scan_in``, 5 of ``key_id`` and ``pad_key_id[5]``). The ECO round added 35 delay cells (``HB4xp67``) on internal paths and 56 (``HB1xp67``) on port paths, one for hold at each of 56 registers: 49 bits of ``u_keys.hold_data``, 5 ingress beat registers (2 of ``u_ingress.beat_data`` and 3 of ``u_ingress.beat_ecc``) and two scan inputs, one in the syndrome store and one in the event log. Each port cell sits at the input on its hold path that has the most setup slack. For the 49 bits of ``u_keys.hold_data`` that input lies ahead of the register, at the ``AND3x1`` through which the ``key_data`` bit enters the register's load logic, so the cell delays only the branch from ``key_data``. The other 7 cells sit at the register, 5 at the D pins of the ingress registers and 2 at the scan inputs reached from ``scan_in[4]`` and ``scan_in[9]``. The hold check after the ECO round gave five cells on hold paths into ``u_keys.hold_data`` and the write data of ``u_key_lo`` the slower R implant, which changed no wire. ``rd_valid`` drives a ``BUFx6f``, ``key_valid`` a ``BUFx3``, ``pad_key_id[4]`` a ``BUFx4``, ``scan_en`` and ``test_mode`` a ``BUFx4`` in front of their buffer trees (`Scan`_), and the other inputs, among them ``rd_last``, ``pad_valid`` and ``pad_key_id[3:0]``, a ``BUFx2``. ``core_clk`` drives two ``BUFx12f`` (its tree's root and a delay buffer) and ``ring_clk`` one. Every output pin is driven by a ``BUFx2`` of its own behind a flip-flop. Sign-off found no port pin above the slew limit of 0.32 ns. A weaker driver or a larger load was not timed, and the Liberty views give the pin capacitances and the block's own arrival times.
 
 Clocks
 ------
@@ -184,13 +186,13 @@ Clocks
      - ``func``
      - ``bist``
      - ``shift``
-     - mean arrival at the registers, SS / TT / FF
+     - mean arrival at the flip-flops in sign-off, SS / TT / FF
    * - ``core_clk``
      - south, M5, x 200.32
      - 1.0 ns
      - 1.0 ns
      - 10.0 ns
-     - 284 / 218 / 181 ps
+     - 277 / 215 / 180 ps
    * - ``ring_clk``
      - east, M4, y 88.91
      - 10.0 ns
@@ -198,7 +200,7 @@ Clocks
      - 10.0 ns
      - 76 / 56 / 46 ps
 
-The two clocks are asynchronous to each other, and every path between them ends at a synchronizer or carries handshake data that stays still while it is taken. The constraints use 30 ps of setup and 8 ps of hold uncertainty on both clocks and derates of 5% (10% on the macros). The mean arrival is the insertion delay that the chip's tree must balance. The port budgets count from it, so the chip's registers that exchange data with the block should be clocked about that long after the clock reaches the block's pin. Registers on port paths lie within 27.1 ps of the mean at SS, and no clock pin of the 14,369 sinks has more than 50.2 ps of slew at TT.
+The two clocks are asynchronous to each other, and every path between them ends at a synchronizer or carries handshake data that stays still while it is taken. The constraints use 30 ps of setup and 8 ps of hold uncertainty on both clocks and derates of 5% (10% on the macros). The mean arrival, as the sign-off run measures it in ``func`` over the flip-flops and without the macros, is the insertion delay that the chip's tree must balance. The port budgets count from it, so the chip's registers that exchange data with the block should be clocked about that long after the clock reaches the block's pin. Registers on port paths lie within 24.9 ps of the mean at SS, and no clock pin of the 14,369 sinks has more than 53.0 ps of slew at TT.
 
 Resets
 ------
@@ -292,7 +294,7 @@ The chains hold 14,352 flip-flops. Each link from QN to the next SI inverts, so 
      - 1
      - not timed
 
-``scan_en`` selects the scan input of every flip-flop. ``scan_en`` or ``test_mode`` opens every clock gate through its test input, so that every flip-flop is clocked in shift and in capture. Both reach their pins through buffer trees built by place before the clock tree (``flow/test_tree.tcl``, 1,427 buffers), and sign-off found no pin above the slew limit of 0.32 ns in any mode or corner. No mode times a change of either pin, so the tester should change them with the clocks stopped, or at least one shift period ahead of the next edge. Both must be low in functional use. The scan shift simulation on the final netlist shifts all sixteen chains at once and finds each length and polarity as listed. No test patterns were generated, and capture at speed has not been timed.
+``scan_en`` selects the scan input of every flip-flop. ``scan_en`` or ``test_mode`` opens every clock gate through its test input, so that every flip-flop is clocked in shift and in capture. Both reach their pins through buffer trees built by place before the clock tree (``flow/test_tree.tcl``, 1,380 buffers), and sign-off found no pin above the slew limit of 0.32 ns in any mode or corner. No mode times a change of either pin, so the tester should change them with the clocks stopped, or at least one shift period ahead of the next edge. Both must be low in functional use. The scan shift simulation on the final netlist shifts all sixteen chains at once and finds each length and polarity as listed. No test patterns were generated, and capture at speed has not been timed.
 
 Memory BIST
 -----------
@@ -372,26 +374,26 @@ VDD has 17 pins and 68 feed points, VSS 13 pins and 52 feed points. M8 and M9 ca
    * - figure
      - value
    * - power at peak load (bench run ``sustained``, ``func``, SS)
-     - 48.23 mW, 76.6 mA at 0.63 V
+     - 47.80 mW, 75.9 mA at 0.63 V
    * - of which macros
-     - 18.32 mW, 18.0 mW of it assumed (2 x 2.5 + 8 x 1.5 + 1.0, ``[power] macro_mw`` of the limits) and 0.32 mW on their pin nets
+     - 18.31 mW, 18.0 mW of it assumed (2 x 2.5 + 8 x 1.5 + 1.0, ``[power] macro_mw`` of the limits) and 0.31 mW on their pin nets
    * - clock tree, sequential, combinational
-     - 7.27, 8.65, 13.99 mW (leakage 1.07 mW within them)
+     - 7.19, 8.62, 13.67 mW (leakage 1.05 mW within them)
    * - static drop, VDD
-     - 6.88 mV, 1.09% (1.36% at 1.25 times the power)
+     - 7.27 mV, 1.15% (1.44% at 1.25 times the power)
    * - static drop, VSS
-     - 8.13 mV, 1.29% (1.61% at 1.25 times the power)
+     - 7.40 mV, 1.18% (1.47% at 1.25 times the power)
    * - limit
      - 2.4% at the workload's power, 3% at 1.25 times
    * - 24 copies at peak load
-     - 1.16 W
+     - 1.15 W
 
 The drop analysis is recorded in the run record "Static IR drop at peak load", with a map of both rails. It takes the feed points as ideal sources, so the drop in the bumps, the package and the chip's grid above them adds to these figures and must fit beside them in the chip's budget. Power and drop are estimates, because they rest on the assumed macro power and on activity from a simulation without cell delays.
 
 Hand-off views
 --------------
 
-``make handoff`` (``flow/handoff.mk``) builds the views from the final database into ``build/handoff/`` and reads each of them back: the GDS's placed cells against the database's, the abstract with the timing models, the netlist with supplies, and the netlist in each mode on its libraries with the SPEF. It ran on the final database of the release run in the same clone, and every readback passed (run record "Release 1.0 run"). The views are built outputs and are not committed.
+``make handoff`` (``flow/handoff.mk``) builds the views from the final database into ``build/handoff/`` and reads each of them back: the GDS's placed cells against the database's, the abstract with the timing models, the netlist with supplies, and the netlist in each mode on its libraries with the SPEF. It ran on the final database of release 1.1 in the same clone, and every readback passed (run record "Release 1.1 run"). The views are built outputs and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -428,11 +430,9 @@ The kit gives the three SRAM macros (``fakeram7_64x256``, ``fakeregfile_64x64`` 
 * The GDS holds empty cells for the macros, and DRC and LVS take them as their LEF pins. The chip's layout of each macro must be merged in by cell name.
 * Every gate-level simulation, the BIST runs among them, uses the project's behavioural models of the macros.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The whole sign-off run of the release run ended in SIGNOFF FAIL, with 28 checks passed and slack failed. Setup misses by 1.4 ps at SS in ``func`` and ``bist``, at one endpoint, on the path from ``u_trial.finish_valid`` to ``u_trial.select_residual[20]``. It is met at TT by 80.8 ps and at FF by 114.6 ps, and in ``shift`` at every corner. Hold is met by 5.0 ps at FF in every mode, on a scan path of the syndrome store. Every other check passed, among them drc, lvs, routing, clocks, electrical, ir, power, gatesim and sdc (all 33 of its items), with ``signoff/pending`` empty at the time. The layout check and the scan shift and reset simulations, which ``make signoff`` runs after the command, passed too. The block is therefore not signed off, and the hand-off views of release 1.0 come from a final database that misses setup at that endpoint. Three later clean runs, each after a different change to the ECO round, missed setup at SS too (-5.5, -7.6 and -5.2 ps, run records "Second clean run", "Third clean run" and "Fourth clean run"), and the miss now stands in ``signoff/pending`` as ``hagetmau_ecu:slack:setup/*/SS``, with the release run's -1.4 ps as its best figure. Their sign-off runs read the same power (48.23 mW) and worst static drop (1.29%), and hold of +5.0 to +5.2 ps at FF; the other figures here were not compared run by run.
+The whole sign-off run of release 1.1 ended in SIGNOFF PASS, with 28 checks passed and none failed. Setup is met by 41.93 ps at SS in ``func`` and ``bist``, on the path from ``u_mac.residual[9]`` to a clock-gate clone of the syndrome store, by 154.5 ps at TT and by 204.0 ps at FF, and in ``shift`` by 755.7 ps. Hold is met by 4.39 ps at FF in every mode, on the port path from ``key_data[102]`` to ``u_keys.hold_data[102]``. The layout check and the scan shift and reset simulations, which ``make signoff`` runs after the command, passed too.
 
-Run F8, which started from the placement of run F1 and was not one ``make signoff`` from a clean checkout, had passed a whole sign-off run with 8.4 ps of setup at SS. The README's State section keeps the account of what is closed and open.
-
-DRC ran the kit's deck on 72 of the die's 357 windows, and set aside 93,424 markers in 15 rules that stock blocks break too. The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. No test patterns, dynamic drop or electromigration limit were run.
+DRC ran the kit's deck on 72 of the die's 357 windows, and set aside 93,320 markers in 17 rules that stock blocks break too. The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. No test patterns, dynamic drop or electromigration limit were run.

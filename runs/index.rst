@@ -467,6 +467,15 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - routing, drc and lvs clean
      - cell area 12,121 um2, 725,145 um of wire, 47.80 mW
      - :doc:`eighth_clean_run`
+   * - release 1.1, ``make signoff`` of commit fb1bc6e on the eighth clean run's build folder: the hold check after the ECO round, final views, GDS and sign-off
+     - sign-off; SIGNOFF PASS
+     - +41.93 at SS (func and bist)
+     - 0
+     - +4.39 at FF, every mode
+     - 0
+     - routing, drc and lvs clean
+     - cell area 12,121 um2, 725,145 um of wire, 47.80 mW
+     - :doc:`release_1_1`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 
