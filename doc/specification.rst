@@ -480,7 +480,7 @@ The outline is a rectangle of about 1.2 to 1, long on the south and north edges,
 
 The mean of 0.10 um2 for logic cells lies between a NAND2xp5 (0.058 um2) and an XOR2xp5 (0.131 um2), which suits the multipliers' AND and XOR mix.
 
-The outline is fixed at 204 x 165 um (1.24 to 1). The synthesized netlist came out larger than this estimate (64,232 cells), and the first placement at 197 x 165 um held 16,747 um2 of cells and macros at 53.8%. At 204 x 165 um the same area gives 51.9% of the core (201.84 x 162.84 um) less the keep-out. The height stays under 166 um because a taller outline fits a fourth bump row, whose lowest row would put part of the sensor keep-out off the die. The flow's floorplan stage sets this outline, and the layout check holds the placed design to 52% utilization.
+The outline is fixed at 204 x 165 um (1.24 to 1), with the core 1.08 um inside the die (201.84 x 162.84 um). It is sized from the first placement of the full RTL, whose 64,232 cells came out larger than the estimate above and held 16,747 um2 of cells and macros, 53.8% of the smaller outline then used (First placement of the full RTL). The same area fills 51.9% of this core less the keep-out. The height stays under 166 um because a taller outline fits a fourth bump row, whose lowest row would put part of the sensor keep-out off the die. The flow's floorplan stage sets this outline, and the layout check holds the placed design to 52% utilization.
 
 Bumps and keep-out
 ~~~~~~~~~~~~~~~~~~
@@ -524,7 +524,7 @@ Data flows from south to north, and key powers enter from the west.
    * - region
      - contents
    * - west band
-     - ``u_key_hi`` above ``u_key_lo``, the pad and key-load registers in the strip between them and the west pins
+     - ``u_key_hi`` above ``u_key_lo``, with the registers that take ``pad_key_id`` in the corner below them, beside the pad pins
    * - south band
      - ingress registers, syndrome logic and the credit counter, under the south pins
    * - centre and west
@@ -556,6 +556,10 @@ The lower east gets the logic that is idle at peak load, because the missing VSS
 
 Both regfiles of a pair take bits 64i+63 to 64i of ``rd_data`` and drive the same bits of ``line_data``, so each pair sits under its own quarter of the north pins. The macro pins of this kit are all on one edge, on M4. Every macro sits on the placement grid with a halo of at least 3 um, and each pin channel is wide enough for about five hold buffers on every input pin, which the macros need at every corner.
 
+Global placement is timing-driven, at a target density of 0.62 with one site of padding on each side of every cell. While it runs, the 72 registers that take ``pad_key_id`` (``u_ingress.open_loaded``, ``open_pending`` and ``open_key``) and the loaded-key flags that it selects (``u_keys.loaded``) are held in twelve columns in the south-west corner, under ``u_key_lo`` and beside the AES pins, and the rest is placed around them. Placed by their other loads, they would sit 140 to 180 um east of the ports, too far for the port path to ``u_ingress.open_loaded``. They are free again for legalization. Placement then repairs the electrical limits in every mode, since a net that case analysis holds constant is not repaired, and setup to 20 ps in every mode, the functional mode last. The 20 ps are what the clock tree costs, 19.3 ps on average over the 200 worst endpoints (Setup slack by stage).
+
+Every stage that repairs timing adds a fanout limit of 16 to the mode's constraints, which ``repair_design`` meets by buffering, because both the placement and the global-route estimates time the wire to a single load of a large net short. The placement estimate uses the signal wire values fitted to this design's routed extraction, against which the kit's values were 20% to 35% low in resistance on nets of more than one load. The layer values stay the kit's (Wire RC fitted to the routed extraction).
+
 Pins
 ~~~~
 
@@ -583,12 +587,12 @@ Pins
      - 134
      - ring 4 ns, scan 2 ns on the 10 ns shift clock
 
-The west edge is the densest, at one pin per 0.27 um. East pins sit above the keep-out, and south pins leave the span above the keep-out only where routing needs it.
+On the west edge the pad and key-load controls lie below the key SRAMs, and each half of ``key_data`` lies beside the SRAM that stores it, at about one pin per 0.18 um, the densest spacing of any edge. On the north edge each 64-bit slice of ``line_data`` lies above the regfile pair that holds it, with the four line flags just west of the first pair. East pins sit above the keep-out, and the south pins leave the keep-out's span (x 116 to 138 um) free.
 
 Power grid
 ~~~~~~~~~~
 
-Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 followpins, M2 straps over the rails, M5 and M6 straps, sparse M7 straps, and dense M8 and M9 meshes under the bumps. In the lower-east quadrant M7 is a full strap layer, because VSS there is fed from bumps about 70 um away. Macros join the grid through M5 straps over their M4 pins. Each bump feeds the M9 straps of its net under its 16 um pad, and these points are the grid's sources in sign-off.
+Signals are routed on M2 to M7, clock nets on M4 to M7, and M8 and M9 carry power only. The grid has M1 followpins, M2 straps over the rails, M5 and M6 straps, sparse M7 straps, and dense M8 and M9 meshes under the bumps. In the lower-east quadrant M7 is a full strap layer, because VSS there is fed from bumps about 70 um away. Macros join the grid through M5 straps over their M4 pins. Each bump feeds the M9 straps of its net under its 16 um pad, and these points are the grid's sources in sign-off.
 
 Every layer of the grid carries VDD and VSS straps side by side. The pitch below is that of one net's straps, and the last column gives the distance from a VDD strap to the VSS strap beside it. M3 and M4 carry no straps.
 
@@ -646,7 +650,7 @@ Every layer of the grid carries VDD and VSS straps side by side. The pitch below
 
 No layer has metal in the 16 um square under the sensor's bump, and M1 to M5 none in the keep-out. A pad covers three M9 straps of its net, or two where the strap grid falls across its edge (VSS at x = 27, VDD at x = 127), so VDD has 17 supply pins and VSS 13. Sign-off feeds each of them at four points, 4 um apart along the strap.
 
-The margin follows from the drop that sign-off measured, which grows in proportion to the power. The whole sign-off run of run F7 after its second ECO round (flow of commit a686670), at the sustained run's 48.18 mW with 18.32 mW in the macros, found a worst static drop of 6.87 mV on VDD (1.09%) and 8.13 mV on VSS (1.29%), against the 15.1 mV of `IR drop`_. VSS keeps 7.0 mV, so the grid meets the limit up to 15.1 / 8.13 = 1.86 times that power, about 90 mW with the same spread. At 1.25 times the workload's power, the specification's own terms, VSS reaches 1.61% against 3%. Both worst points lie in the north band above the top row of bumps, beside the hold regfiles (VDD at ``u_hold_6``, VSS at 82.1, 149.6 um). Beside the keep-out, where M7 is laid in full, VSS reaches 6.8 mV. These figures rest on the assumed macro power and the macros' typical-only Liberty, and are estimates in that respect.
+The margin follows from the drop that sign-off measured, which grows in proportion to the power. At the sustained run's 47.80 mW, with 18.31 mW in the macros, the worst static drop is 7.27 mV on VDD (1.15%) and 7.40 mV on VSS (1.18%), against the 15.1 mV of `IR drop`_ (Static IR drop at peak load, from the Release 1.1 run). VSS keeps 7.7 mV, so the grid meets the limit up to 15.1 / 7.40 = 2.04 times that power, about 97 mW with the same spread. At 1.25 times the workload's power, the specification's own terms, VSS reaches 1.47% against 3%. Both worst points lie at the top of the north band, at the clock buffers of two hold regfiles (VDD at ``u_hold_0_clock_buffer``, 47.4, 149.9 um, and VSS at ``u_hold_1_clock_buffer``, 82.1, 149.6 um). Beside the keep-out, where M7 is laid in full, VSS reaches 6.9 mV. These figures rest on the assumed macro power and the macros' typical-only Liberty, and are estimates in that respect.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -676,7 +680,7 @@ Clocks and modes
 Scan chains
 ~~~~~~~~~~~
 
-Every flip-flop is a scan flip-flop, except the first stage of each synchronizer. Sixteen chains are stitched by location after global placement, chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. The core flip-flops are split by x into 15 columns of equal count, and each column is walked in bands two rows high, east and west in turn, from south to north. The ring domain has few enough flip-flops (131) for one chain. No chain holds a synchronizer's first stage, so none can end on one. Since SDFH has only QN, each chain inverts between neighbours. Each chain starts at ``scan_in`` and ends at ``scan_out`` of its number, and the flow writes the order of every chain to ``reports/scan_chains.txt``.
+Every flip-flop is a scan flip-flop, except the first stage of each synchronizer. Sixteen chains are stitched by location after global placement, chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. The core flip-flops are split by x into 15 columns of equal count, and each column is walked in bands 4.32 um (16 rows) high, east and west in turn, from south to north. The ring domain has few enough flip-flops (131) for one chain. No chain holds a synchronizer's first stage, so none can end on one. Since SDFH has only QN, each chain inverts between neighbours. Each chain starts at ``scan_in`` and ends at ``scan_out`` of its number, and the flow writes the order of every chain to ``reports/scan_chains.txt``.
 
 Once the clock trees are built, the clock stage stitches the chains again in the order of the trees (``flow/scan_tree.tcl``). It walks each tree from its clock port, always to the nearest branch not yet taken, so that the flip-flops of one leaf buffer follow each other and each leaf follows a near one, and it cuts the core list into 15 chains of the same counts as above. The order by location alone puts neighbours in a chain on different branches, and each QN-to-SI link then pays the derated clock path below the point where the branches part (`Clock trees`_). The final order is written to ``reports/scan_chains_tree.txt``, against which the routed layout and the scan shift simulation are checked.
 
@@ -713,13 +717,13 @@ Both trees are built by the flow's clock stage from the following plan.
    * - sinks
      - clusters of at most 24 sinks within 40 um, with the levels balanced
    * - gated branches
-     - before the tree is built, each of the 128 syndrome-store ICG cells is split by place (``flow/icg_clone.tcl``): its flip-flops are grouped by k-means into groups of at most 8 (a group of fewer than 2 joins the nearest), with more groups while one spans more than 45 um in x plus y, and each group gets an ICGx5 of its own, with the same clock, enable and test inputs, at the flip-flop nearest the group's centre whose 4 um square holds no other gate yet, since the groups of different rows have nearly the same centres; 1,112 gates in run F6. The group size is set by the clock-pin slew that sign-off limits to 60 ps at the typical corner: the gate's output is well inside it, and the group's wire decides it (groups of 16 as ICGx8DC in run F5 left 275 clock pins above 60 ps at global route, groups of 8 within 45 um none). The gates' clock pins are sinks of the tree, and their outputs get no tree. The tree builder moves every clock gate to the centre of its output net, which gathered the split gates again (47 in one 10 um bin at 89% of its area), so the flow puts them back where the split placed them once the tree is built. After the build, a buffer ahead of a tree buffer whose gates are all early, or ahead of one gate's clock pin, brings the gated registers to within 10 ps of the free registers' mean arrival at the slow corner. The split is needed because placement puts a row's flip-flops by bit, across the whole store (49 x 52 um for one gate in run F3): a subtree behind each of the 128 gates came to about 1,150 buffers over the store, and the gates and their roots gathered in two 10 um bins at 75% and 86% of their area, where detailed routing left most of its markers
+     - before the tree is built, each of the 128 syndrome-store ICG cells is split by place (``flow/icg_clone.tcl``), because placement spreads a row's flip-flops by bit across the whole store, up to 49 x 52 um for one gate. Its flip-flops are grouped by k-means into groups of at most 8, with more groups while one spans more than 45 um in x plus y, and a group of fewer than 2 joins the nearest. Each group gets an ICGx5 of its own, with the same clock, enable and test inputs, at the flip-flop nearest the group's centre whose 4 um square holds no other gate yet, since the groups of different rows have nearly the same centres. The group size is set by the clock-pin slew that sign-off limits to 60 ps at the typical corner, which the group's wire decides, and groups of 8 within 45 um leave every clock pin under it at global route (worst 47.3 ps, Third full pass). The gates' clock pins are sinks of the tree, and their outputs get no tree. The tree builder moves every clock gate to the centre of its output net, which would gather the split gates again, so the flow puts them back where the split placed them once the tree is built. After the build, a BUFx4 ahead of a tree buffer whose gates are all early, or ahead of one gate's clock pin, brings the gated registers to within 10 ps of the free registers' mean arrival at the slow corner
    * - macro clock pins
      - taken off the net while the tree is built, then each macro gets a buffer of its own, of the leaf buffers' size, driven from the net that feeds the nearest free register leaf, and balanced like a gated branch
    * - skew
      - registers on port paths within 30 ps of their mean arrival at every corner, which the sign-off limit for this kit sets; inside the core, what hold repair can absorb
    * - useful skew
-     - one buffer ahead of the clock pin of ``u_ingress.open_loaded``, the register of the loaded-key lookup that ``pad_key_id`` selects, which the tree otherwise clocks about 22 ps before the mean and whose port path then fails; its paths onward have over 150 ps of slack
+     - one BUFx4 ahead of the clock pin of ``u_ingress.open_loaded``, the register of the loaded-key lookup that ``pad_key_id`` selects, which the tree otherwise clocks about 22 ps before the mean, so that its port path fails, while its paths onward have over 150 ps of slack
    * - placement
      - a site of room on each side of every clock gate and tree buffer when the tree is legalized
    * - insertion
@@ -727,15 +731,28 @@ Both trees are built by the flow's clock stage from the following plan.
    * - slew
      - at most 60 ps at every clock pin at the typical corner
 
-After the tree is built, the port budgets are read again against the registers' mean arrival, and setup and hold are repaired at the slow and fast corners together, in every mode, the functional mode first and last. Hold is repaired with a margin of 5 ps. The 5% early and late derates apply to the clock path below the point where two registers' branches part, some 250 ps between leaves far apart, so every input at its zero minimum delay, and every chain link between registers on distant branches, needs hold delay at the fast corner. The chains are therefore stitched again in the tree's order once it is built (`Scan chains`_), and hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which are barred for every other step. In run F1, with chains in placement order and buffers only, hold repair took about 17,000 buffers; in run F3, with both changes, it took 1,294 delay cells. The repair sessions estimate the clock wires at M5, as the tree stage does, so that they repair against the skews that the tree was balanced for.
+After the tree is built, the port budgets are read again against the registers' mean arrival, and each mode is repaired in a session of its own, the functional mode first and last, with the slow and fast corners loaded together. Each session repairs the electrical limits, then setup to 20 ps, which is what global route costs on average (20.8 ps over the 200 worst endpoints, Setup slack by stage), and then hold to 5 ps. The 5% early and late derates apply to the clock path below the point where two registers' branches part, some 250 ps between leaves far apart, so every input at its zero minimum delay, and every chain link between registers on distant branches, needs hold delay at the fast corner. The chains are therefore stitched again in the tree's order once it is built (`Scan chains`_), and hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which are barred for every other step. The repair sessions estimate the clock wires at M5, as the tree stage does, so that they repair against the skews that the tree was balanced for.
 
 In shift, ``test_mode`` holds every ICG open by its test input, and OpenSTA then passes no clock edge through the ICG, which would leave the gated registers untimed in the flow. The flow therefore lets ``scan_en`` and ``test_mode`` switch when it repairs shift, which times the shift and capture paths together, while sign-off reads the shift SDC as written.
 
-``scan_en`` reaches the SE pin of every scan flip-flop (14,352), and ``scan_en`` or ``test_mode``, through one OR gate, the SE pin of every clock gate (1,112 after the split). Both nets are built as buffer trees by place before the clock tree (``flow/test_tree.tcl``), in place of the buffers that placement's repair put in. The loads are halved at the median of the longer side until each group holds at most 16 loads within 24 um (x plus y), and each group gets a BUFx4 at its centre. The leaf buffers are grouped again, at most 8 within 70 um under a BUFx8, and then at most 8 under a BUFx12f, up to one buffer at the top, which the port buffer (BUFx4) or the OR gate drives. The trees' nets and buffers are marked dont_touch, so that no later repair rebuilds them from its own estimate of the wires. ``global_connect`` skips dont_touch cells, so the final stage ties their supply pins itself, and it renames the trees' nets, which carry their buffers' names, so that the netlist can be read back. Before, ``repair_design`` buffered these nets in every stage and again in the ECO round, whose last buffer drove 49 clock gates at 0.326 ns after routing, against the limit of 0.32 ns (run F7). With leaf groups this small, the worst test-enable pin read 141.6 ps at placement parasitics in shift at the slow corner, at the top buffer's input, and every leaf stayed under 150 ps, so routing can lengthen the wires by half again without coming near the limit.
+``scan_en`` reaches the SE pin of every scan flip-flop (14,352), and ``scan_en`` or ``test_mode``, through one OR gate, the SE pin of every clock gate. The tree stage builds both nets as buffer trees by place before the clock tree (``flow/test_tree.tcl``), in place of the buffers that placement's repair put in. The loads are halved at the median of the longer side until each group holds at most 16 loads within 24 um (x plus y), and each group gets a BUFx4 at its centre. The leaf buffers are grouped again, at most 8 within 70 um under a BUFx8, and then at most 8 under a BUFx12f, up to one buffer at the top, which the port buffer (BUFx4) or the OR gate drives. The trees' nets and buffers are marked dont_touch, so that no later repair rebuilds them from its own estimate of the wires. ``global_connect`` skips dont_touch cells, so the final stage ties their supply pins itself, and it renames every net that carries the name of a cell, so that the netlist can be read back. Leaf groups this small keep every test-enable pin under 150 ps at placement parasitics in shift at the slow corner (Fifth full pass), so routing can lengthen the wires by half again without coming near the slew limit of 320 ps.
 
-Hold at global route and in the ECO round is repaired in the functional mode with ``scan_en``, ``test_mode`` and the BIST select free, so that the shift and march test paths get the same 5 ps margin as the functional ones. With them held by case analysis, run F7 reached sign-off with hold at the fast corner of 0.4 ps in shift and 0.8 ps in bist, against 1.2 ps in func.
+Global routing keeps 45% of M2, 35% of M3 and 20% of M4 to M7 in reserve, since M2 and M3 carry most of the pin access. The design is then repaired in the functional mode against global-route parasitics, in up to three rounds, each on what the incremental router made of the round before, until setup meets its margin and no hold path fails. The first round repairs slew and capacitance with a 10% margin while ``scan_en`` and ``test_mode`` switch, since a net that case analysis holds is not repaired. Every round repairs setup to 30 ps and hold to 5 ps. The setup margin covers what detailed routing costs, 19.5 ps on average over the 200 worst endpoints and up to 54.5 ps (Setup slack by stage). Hold at global route and in the ECO round is repaired with ``scan_en``, ``test_mode`` and the BIST select free, so that the shift and march test paths get the same 5 ps margin as the functional ones.
 
-Global routing repairs setup to a margin of 15 ps and slew to 10%, since detailed routing took setup and slew past what global-route parasitics had read (run F7: from +15.1 ps to -27.0 ps, and test-enable pins from under 290 ps to 348 ps). An ECO round on the routed database (``flow/eco.tcl`` with ``flow/eco_repair.tcl``) then repairs against the flow's own extraction at the slow and fast corners in the functional mode, in this order: slew, first, on each net with a load over the limit on the routed wires, by a buffer at the centroid of its loads over 90% of the limit, and then by ``repair_design`` with the test enables switching (in that order, since ``repair_design`` reads a net that it has changed at its own estimate of the new wires: in F7's ECO round the split came second, found one net and left 11 to 22 test-enable pins over the limit at sign-off); setup to 10 ps by sizing, threshold voltage and pin swaps only, since buffering on routed nets stops with RSZ-0074; hold to 5 ps in every mode, as at global route; and hold on the paths from input ports to 5 ps plus the amount by which the port budgets' reference register is later than each corner's mean arrival. That register is the one nearest the mean at both corners together, and sign-off, which loads one corner a session, takes the one at that corner's mean, so that with two corners loaded a port's data leaves later, and its hold reads better, than at sign-off (run F7: 11.6 ps at the fast corner and 11.8 ps at the slow one for ``core_clk``; ``rd_ecc[31]`` read -4.7 ps in the flow and -14.5 ps at sign-off). That hold is mended by a delay cell, HB1xp67 to HB4xp67, ahead of the endpoint, the least that covers the miss within the endpoint's setup slack. Only the new and resized cells move in legalization. The nets of the changed cells and of the routed database's last router markers lose their wires, and the router runs in a session of its own, which make starts again when it stops on a pin without an access point (DRT-1231), after that pin's net has lost its wires too. With nothing left unrouted, the router is not started. Up to run F7 the nets of every cell within 1 um of a changed cell lost their wires as well, 5,172 nets for 135 changed cells in F7's second round. The three pins on which the router stopped first in F7 lay 4 to 9 um from the nearest changed cell, on nets of 58 to 65 pins that had lost their wires in the round. While the main routing and the ECO round route, a strip of one M3 pitch along the sensor keep-out's west and east edges is blocked as well, and taken out after routing: the router otherwise puts a via on the M3 track next to the keep-out whose M2 enclosure stands 13 nm from the keep-out's M2 obstruction (run F7: net8502, after routing and again after the ECO round had routed it afresh); with the strips, F7's second ECO round routed to no marker). Nets that ``repair_design`` itself makes in the round are still read at its estimate: in F7's second ECO round one such net of 49 test-enable loads reached 0.3262 ns at sign-off, which is why the test enables are now trees that no repair changes.
+Detailed routing starts only when global route meets its setup margins in func, shift and bist. The route gate (``flow/route_gate.tcl``) reads each mode in a session of its own at global-route parasitics, and requires 20 ps of setup on register paths and 20 ps on paths from or to a port (``ROUTE_REGISTER_MARGIN`` and ``ROUTE_PORT_MARGIN`` in the Makefile). A mode under either margin stops the flow before detailed routing. Port paths are held apart because the global route's estimate puts the clock arrivals 21 to 36 ps later than the routed extraction, while a port budget counts from the registers' mean arrival, so a port path can read better or worse once routed (Wire RC fitted to the routed extraction). Detailed routing runs on a fixed ten threads, so that its result repeats, and ends after its twenty-first pass. While the main routing and the ECO round route, a strip of one M3 pitch along the sensor keep-out's west and east edges is blocked as well, and taken out after routing. Without the strips the router puts a via on the M3 track next to the keep-out whose M2 enclosure stands 13 nm from the keep-out's M2 obstruction, where the rule asks for 18 nm.
+
+An ECO round on the routed database (``flow/eco.tcl`` with ``flow/eco_repair.tcl``) then repairs the functional mode against the flow's own extraction of that database, at the slow and fast corners together. Nets that the round makes or changes are timed at the placement estimate, and every other net at its extracted parasitics. The round repairs, in this order:
+
+* slew, with the test enables switching. On each net with a load over the 320 ps limit on the routed wires, the loads over 90% of the limit go behind a BUFx12f at their centroid, and ``repair_design`` then runs with a 15% slew margin. The split comes first because ``repair_design`` reads a net that it has changed at its own estimate of the new wires. The test-enable trees are left as they are.
+* setup to 16 ps, by sizing, threshold voltage and pin swaps only, since buffering on routed nets stops with RSZ-0074. The margin covers the difference between this extraction and sign-off's and the rerouting of the changed nets. The resizer times every net of a changed cell at the placement estimate, so the extraction is read again for every net that keeps its wire, and setup is repaired twice more on that view.
+* hold to 5 ps in every mode, as at global route.
+* hold on the paths from input ports, to 5 ps plus the amount by which the port budgets' reference register is later than each corner's mean arrival.
+
+That register is the one nearest the mean at both corners together, while sign-off, which loads one corner a session, takes the one at that corner's mean. With two corners loaded a port's data therefore leaves later, and its hold reads better, than at sign-off. Such a path takes a delay cell, HB1xp67 to HB4xp67, at the cell input on its hold path with the most setup slack as sign-off reads it, the one nearest the endpoint among equals. The cell is the least that covers the miss, or the largest that leaves 15 ps of setup, and an endpoint with no room for a cell is left and reported.
+
+Only the new and resized cells move in legalization. A cell swapped only in threshold voltage keeps its place, and its nets keep their wires, since the kit's L, R and SL cells differ only in their implant layers. The nets of new and resized cells, the nets that a pin swap or a new cell moved to other pins, and the nets of the routed database's last router markers lose their wires. Every other wire is held apart from its net across the end of the incremental global route, which would otherwise remove the wires of every net whose cell changed, and is put back after it. The router then runs in a session of its own (``flow/eco_route.tcl``) for at most thirteen passes, and is not started when nothing is left unrouted. When it stops on a pin without an access point (DRT-1231), that pin's net loses its wires too, and make starts the router again, up to six times in all.
+
+A hold check follows the ECO round (``flow/eco_hold.tcl``, ``make hold``, database ``5_4_hold``). The ECO round times both corners together before its rerouting, so the check extracts the ECO round's database and reads hold as sign-off does, at the fast corner alone, one mode a session in func, shift and bist, on that extraction. On every path under the margin of 3 ps (``HOLD_MARGIN``), or, from an input port, under 3 ps plus the reference register's offset as above, the data-path cell nearest the endpoint that can take a slower implant gets it, SL to L or L to R. Flip-flops, latches, clock gates and dont_touch cells are passed over. The swap keeps the cell's footprint, pins and wires, so nothing is routed again. Each mode runs up to six rounds on the database that the mode before it left, and an endpoint without a cell to swap is reported. The check reads no setup. The final views, with fill and decap, start from ``5_4_hold``.
 
 Sizes and margins
 -----------------
@@ -970,7 +987,7 @@ Sign-off runs every run on the synthesized and the final netlist, which shows th
 Layout checks of the project
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Besides the sign-off command, ``make signoff`` runs three checks of the project's own on the final layout and netlist. ``flow/check_layout.tcl`` holds the placed or routed database to the floorplan: 52% utilization within six points (cells, taps and macros over the core less the keep-out), at most 25% SLVT cells, no cell in the keep-out and no metal on M1 to M5 there, no metal of any layer under the sensor's bump, signal wiring on M2 to M7 only, the grid's straps on their planned layers, the pin sides and layers, the macros' places and orientations, and every chain traced through the netlist from ``scan_in`` to ``scan_out`` against ``reports/scan_chains.txt``. ``checks/scan_shift.py`` simulates the netlist in Icarus with the kit's cell models, shifts a different pseudo-random sequence through all sixteen chains at once, and checks each chain's length, its constant polarity and that no bit is unknown once the chain is full. ``checks/reset_x.py`` starts every flip-flop and macro at X, drives the data inputs with X, holds both resets for 50 ns and checks in every later cycle that ``rd_credit``, ``key_ready``, ``line_valid``, ``line_last``, ``line_corrected``, ``line_poison``, ``line_data`` and ``ring_out_valid`` are known. The same layout check runs in CI on the placed database.
+Besides the sign-off command, ``make signoff`` runs three checks of the project's own on the final layout and netlist. ``flow/check_layout.tcl`` holds the placed or routed database to the floorplan: 52% utilization within six points (cells, taps and macros over the core less the keep-out), at most 25% SLVT cells, no cell in the keep-out and no metal on M1 to M5 there, no metal of any layer under the sensor's bump, signal wiring on M2 to M7 only, the grid's straps on their planned layers, the pin sides and layers, the macros' places and orientations, and every chain traced through the netlist from ``scan_in`` to ``scan_out`` against the chain list, ``reports/scan_chains.txt`` at placement and ``reports/scan_chains_tree.txt``, in the clock tree's order, from the tree stage on. ``checks/scan_shift.py`` simulates the netlist in Icarus with the kit's cell models, shifts a different pseudo-random sequence through all sixteen chains at once, and checks each chain's length, its constant polarity and that no bit is unknown once the chain is full. ``checks/reset_x.py`` starts every flip-flop and macro at X, drives the data inputs with X, holds both resets for 50 ns and checks in every later cycle that ``rd_credit``, ``key_ready``, ``line_valid``, ``line_last``, ``line_corrected``, ``line_poison``, ``line_data`` and ``ring_out_valid`` are known. The same layout check runs in CI on the placed database.
 
 Mutants
 ~~~~~~~
