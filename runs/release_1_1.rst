@@ -47,7 +47,10 @@ From the whole sign-off run (``build/signoff/full``, run with ``--record``)::
 
 Setup is met by 41.93 ps at SS in func and bist (``u_mac.residual[9]`` to ``u_store.gen_row[2].u_residual_gate.u_icg_clone2/ENA``), 755.7 ps in shift, 154.5 ps at TT and 204.0 ps at FF. Hold is met by 4.39 ps at FF in every mode (``key_data[102]`` to ``u_keys.hold_data[102]``), 6.88 ps at TT and 5.85 ps at SS. Every other check passed: electrical (worst slew 0.272 ns against 0.32 ns), clocks (port skew 24.9 ps at SS, clock-pin slew 53.0 ps at TT), routing, drc, lvs, equiv, rtl, crossings, gatesim with the BIST runs on both netlists, mutants (29 of 30, 19 of 20), coverage (100% of lines, 99.75% of branches), power (47.80 mW on the sustained run) and ir (VDD 1.15%, VSS 1.18%). Cell area is 12,121 um2 in 76,308 cells, with 725,145 um of wire.
 
-The run wrote its figures to ``runs/signoff.csv``, so its record check compared nothing. A run of the same command without ``--record`` on the same database, against the committed file, is listed in :doc:`index`.
+The run wrote its figures to ``runs/signoff.csv``, so its record check compared nothing. The command was then run again without ``--record`` on the same database, from a clone of commit 1021aa5, which holds that file, with its own output folder and eight jobs, from 01:10 to 02:03::
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS hagetmau_ecu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The project's checks after the command passed::
 

@@ -2,7 +2,7 @@
 
 Hagetmau-ECU is the MAC-guided error correction unit of a server processor's memory encryption controller, one per DDR5 subchannel. It checks every 64-byte line against its 56-bit MAC (a polynomial hash over GF(2^64) with stored key powers, xored with an AES pad), and when the MAC fails it runs one trial per data device on the parity syndrome. A single matching trial names the failed device, which is corrected; anything else is poisoned. Lines leave in arrival order. A register ring on its own 100 MHz clock reaches the status, an error log and the memory BIST. The block is one flat ASAP7 design at 1.0 GHz (SS, 0.63 V, 100 C) with eleven SRAM macros, on a fixed outline of 204 x 165 um, delivered to the chip as a hard macro.
 
-Release 1.1 is the layout of commit fb1bc6e. One `make signoff` of commit c18241c in a fresh clone with an empty build folder ran every stage once with no manual step (`runs/eighth_clean_run.rst`). Commit fb1bc6e adds a hold check after the ECO round and changes no input of an earlier stage, so its `make signoff` on that build folder ran the hold check, the final views, the GDS, the sign-off command and the project's checks, and `make handoff` followed in the same clone (`runs/release_1_1.rst`). The sign-off command read SIGNOFF PASS, with 28 checks passed and none failed, and the project's checks after it (the layout check, the scan shift simulation and the reset simulation) passed. That run wrote `runs/signoff.csv`, so its record check compared nothing. Sign-off asks for one `make signoff` from a clean checkout, and no run of commit fb1bc6e from an empty build folder has been made, so release 1.1's SIGNOFF PASS rests on the flow repeating exactly, as the seventh and eighth clean runs did stage for stage.
+Release 1.1 is the layout of commit fb1bc6e. One `make signoff` of commit c18241c in a fresh clone with an empty build folder ran every stage once with no manual step (`runs/eighth_clean_run.rst`). Commit fb1bc6e adds a hold check after the ECO round and changes no input of an earlier stage, so its `make signoff` on that build folder ran the hold check, the final views, the GDS, the sign-off command and the project's checks, and `make handoff` followed in the same clone (`runs/release_1_1.rst`). The sign-off command read SIGNOFF PASS, with 28 checks passed and none failed, and the project's checks after it (the layout check, the scan shift simulation and the reset simulation) passed. That run wrote `runs/signoff.csv`, so its record check compared nothing, and a second run of the command on the same database at commit 1021aa5, with that file committed, read SIGNOFF PASS with 29 checks passed, the record check among them. Sign-off asks for one `make signoff` from a clean checkout, and no run of commit fb1bc6e from an empty build folder has been made, so release 1.1's SIGNOFF PASS rests on the flow repeating exactly, as the seventh and eighth clean runs did stage for stage.
 
 | placement by unit | routed |
 |---|---|
