@@ -485,6 +485,15 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - routing, drc and lvs clean
      - as release 1.1
      - :doc:`release_1_1`
+   * - ninth clean run, one ``make signoff`` from a clean checkout (commit 850e22f, the flow of commit fb1bc6e), then ``make handoff``
+     - sign-off; SIGNOFF PASS, record compared (20 of 20 items)
+     - +41.93 at SS (func and bist)
+     - 0
+     - +4.39 at FF, every mode
+     - 0
+     - routing, drc and lvs clean
+     - cell area 12,121 um2, 725,145 um of wire, 47.80 mW; every checkpoint the same file as release 1.1's
+     - :doc:`ninth_clean_run`
 
 From F1 on, slack after the clock tree is with propagated clocks at the SS and FF corners together, setup from SS and hold from FF, with the port budgets against the registers' mean arrival.
 
