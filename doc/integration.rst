@@ -3,7 +3,7 @@ Hagetmau-ECU integration notes
 
 Hagetmau-ECU is placed in the processor as a hard macro, one for each DDR5 subchannel and 24 in all. Every copy is the same layout, because the register ring reaches a node by its hop count and no pin sets an address. The macro is 204 x 165 um (33,660 um2). Its signal pins lie on the outline on M4 and M5, its supply pins on M9 under the bumps, and a keep-out for the chip's voltage and temperature sensor sits in its lower half. Inside, signals use M2 to M7, and M8 and M9 carry the supply only.
 
-Every place, layer and figure below comes from the final database of release 1.1, which commit fb1bc6e's ``make signoff`` made on the build folder of the eighth clean run, a fresh clone of commit c18241c, by running the hold check after the ECO round and making the final views and the GDS again (``build/flow/6_final.odb``, SHA-256 beginning f8e4e549), and from the whole sign-off run that the same ``make signoff`` ran on it. The run record "Release 1.1 run" describes both. Pin places and layers were read from the database with OpenROAD.
+Every place, layer and figure below comes from the final database of release 1.1, which the ninth clean run made, one ``make signoff`` of commit 850e22f in a fresh clone with an empty build folder (``build/flow/6_final.odb``, SHA-256 beginning f8e4e549), and from the whole sign-off run that the same ``make signoff`` ran on it. The run record "Ninth clean run" describes both. Pin places and layers were read from the database with OpenROAD.
 
 The block is signed off (`Sign-off`_).
 
@@ -433,6 +433,6 @@ The kit gives the three SRAM macros (``fakeram7_64x256``, ``fakeregfile_64x64`` 
 Sign-off
 --------
 
-The whole sign-off run of release 1.1 ended in SIGNOFF PASS, with 28 checks passed and none failed. Setup is met by 41.93 ps at SS in ``func`` and ``bist``, on the path from ``u_mac.residual[9]`` to a clock-gate clone of the syndrome store, by 154.5 ps at TT and by 204.0 ps at FF, and in ``shift`` by 755.7 ps. Hold is met by 4.39 ps at FF in every mode, on the port path from ``key_data[102]`` to ``u_keys.hold_data[102]``. The layout check and the scan shift and reset simulations, which ``make signoff`` runs after the command, passed too.
+The whole sign-off run of release 1.1 ended in SIGNOFF PASS, with 29 checks passed and none failed. Setup is met by 41.93 ps at SS in ``func`` and ``bist``, on the path from ``u_mac.residual[9]`` to a clock-gate clone of the syndrome store, by 154.5 ps at TT and by 204.0 ps at FF, and in ``shift`` by 755.7 ps. Hold is met by 4.39 ps at FF in every mode, on the port path from ``key_data[102]`` to ``u_keys.hold_data[102]``. The layout check and the scan shift and reset simulations, which ``make signoff`` runs after the command, passed too.
 
 DRC ran the kit's deck on 72 of the die's 357 windows, and set aside 93,320 markers in 17 rules that stock blocks break too. The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. No test patterns, dynamic drop or electromigration limit were run.

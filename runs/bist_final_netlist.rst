@@ -1,7 +1,7 @@
 Memory BIST on the final netlist
 ================================
 
-The memory BIST of all eleven macros is shown on the final netlist by two runs of the testbench, ``bist`` and ``bist_stuck``, which sign-off's gate-level simulation check runs on the synthesized and the final netlist. The runs below are those of the whole sign-off run of release 1.1 (:doc:`release_1_1`). That is the ``make signoff`` of commit fb1bc6e on the build folder of the eighth clean run, which had built every stage of commit c18241c in a fresh clone from an empty build folder (:doc:`eighth_clean_run`). The sign-off command ran with ``--record`` and ended in SIGNOFF PASS with 28 checks passed. Its gate-level simulation check passed all 24 items in 2,540 s. This record reads the check's logs in ``build/signoff/full/gatesim`` and did not run them again.
+The memory BIST of all eleven macros is shown on the final netlist by two runs of the testbench, ``bist`` and ``bist_stuck``, which sign-off's gate-level simulation check runs on the synthesized and the final netlist. The runs below are those of the whole sign-off run of release 1.1 (:doc:`release_1_1`). That is the ``make signoff`` of commit fb1bc6e on the build folder of the eighth clean run, which had built every stage of commit c18241c in a fresh clone from an empty build folder (:doc:`eighth_clean_run`). The sign-off command ran with ``--record`` and ended in SIGNOFF PASS with 28 checks passed. Its gate-level simulation check passed all 24 items in 2,540 s. This record reads the check's logs in ``build/signoff/full/gatesim`` and did not run them again. The ninth clean run (:doc:`ninth_clean_run`), one ``make signoff`` of commit 850e22f from an empty build folder, made the same final database, and its sign-off run wrote the same files there apart from stamps, run times and folder names (compared with ``diff``); it compared its figures with ``runs/signoff.csv`` and ended in SIGNOFF PASS with 29 checks passed.
 
 Sign-off builds the bench with Verilator 5.046 around each netlist, with the kit's cell models and the project's behavioural models of the three macro types (``models/``). The synthesized netlist is ``build/flow/1_synth.v``, and the final netlist is the one that sign-off writes from the final database. Each run starts four times, once with every uninitialized bit at one and once with random values from each of three seeds. The bench printed seed 1 in all four. The eight logs of each test, four on each netlist, are the same line for line apart from the simulator's run times. The BIST logic under test is the netlist's gates, while the memories are the behavioural models, with a stuck bit set in them through the bench's fault package where a run asks for one.
 

@@ -1,7 +1,7 @@
 Static IR drop at peak load
 ===========================
 
-The grid's static drop at peak load comes from the whole sign-off run of release 1.1 (:doc:`release_1_1`). That is the ``make signoff`` of commit fb1bc6e on the build folder of the eighth clean run, which had built every stage of commit c18241c in a fresh clone from an empty build folder (:doc:`eighth_clean_run`). The sign-off command ran with ``--record`` and ended in SIGNOFF PASS with 28 checks passed, among them power and ir. This record reads what that run wrote in ``build/signoff/full`` (``ir/``, ``power/`` and ``report.json``). No analysis was run again for it.
+The grid's static drop at peak load comes from the whole sign-off run of release 1.1 (:doc:`release_1_1`). That is the ``make signoff`` of commit fb1bc6e on the build folder of the eighth clean run, which had built every stage of commit c18241c in a fresh clone from an empty build folder (:doc:`eighth_clean_run`). The sign-off command ran with ``--record`` and ended in SIGNOFF PASS with 28 checks passed, among them power and ir. This record reads what that run wrote in ``build/signoff/full`` (``ir/``, ``power/`` and ``report.json``). No analysis was run again for it. The ninth clean run (:doc:`ninth_clean_run`), one ``make signoff`` of commit 850e22f from an empty build folder, made the same final database, and its sign-off run wrote the same files there apart from stamps, run times and folder names (compared with ``diff``); it compared its figures with ``runs/signoff.csv`` and ended in SIGNOFF PASS with 29 checks passed.
 
 Peak load is the bench's ``sustained`` run, with reads at full rate and one line in 32/N carrying a single-device error, which at N = 4 is one line in 8, so that the MAC pipeline and the trial bank are both busy. Sign-off's power check took the switching activity of that run (4,942.72 ns of core time on the final netlist, in the ``func`` mode at the SS corner) and annotated all 271,992 pins from it. It added to each macro the power of the locked limits' ``[power] macro_mw``, which is 2.5 mW for each ``fakeram7_64x256``, 1.5 mW for each ``fakeregfile_64x64`` and 1.0 mW for the ``fakeram7_128x64``, or 18.0 mW in all. The macros' own Liberty copies charge no internal or leakage power, so the 0.31 mW above 18.0 mW is the switching of the nets at their pins.
 

@@ -93,4 +93,4 @@ Against the eighth clean run
      - 1.15% and 1.18%
      - 1.15% and 1.18%
 
-Left open: a clean run of commit fb1bc6e from an empty build folder, which has not been made; the ECO round's view of the ``key_data[200]`` path, which read at least 5.3 ps better than the routed result and whose cause was not read; and the ECO round's router, whose first two passes walk the whole die (35 of its 45 minutes in the eighth clean run).
+Left open: a clean run of commit fb1bc6e from an empty build folder, which had not been made (the ninth clean run, :doc:`ninth_clean_run`, later made it from commit 850e22f, with the same flow, and gave the same database); the ECO round's view of the ``key_data[200]`` path, which read at least 5.3 ps better than the routed result and whose cause was not read; and the ECO round's router, whose first two passes walk the whole die (35 of its 45 minutes in the eighth clean run).

@@ -2,17 +2,17 @@
 
 Hagetmau-ECU is the MAC-guided error correction unit of a server processor's memory encryption controller, one per DDR5 subchannel. It checks every 64-byte line against its 56-bit MAC (a polynomial hash over GF(2^64) with stored key powers, xored with an AES pad), and when the MAC fails it runs one trial per data device on the parity syndrome. A single matching trial names the failed device, which is corrected; anything else is poisoned. Lines leave in arrival order. A register ring on its own 100 MHz clock reaches the status, an error log and the memory BIST. The block is one flat ASAP7 design at 1.0 GHz (SS, 0.63 V, 100 C) with eleven SRAM macros, on a fixed outline of 204 x 165 um, delivered to the chip as a hard macro.
 
-Release 1.1 is the layout of commit fb1bc6e. One `make signoff` of commit c18241c in a fresh clone with an empty build folder ran every stage once with no manual step (`runs/eighth_clean_run.rst`). Commit fb1bc6e adds a hold check after the ECO round and changes no input of an earlier stage, so its `make signoff` on that build folder ran the hold check, the final views, the GDS, the sign-off command and the project's checks, and `make handoff` followed in the same clone (`runs/release_1_1.rst`). The sign-off command read SIGNOFF PASS, with 28 checks passed and none failed, and the project's checks after it (the layout check, the scan shift simulation and the reset simulation) passed. That run wrote `runs/signoff.csv`, so its record check compared nothing, and a second run of the command on the same database at commit 1021aa5, with that file committed, read SIGNOFF PASS with 29 checks passed, the record check among them. Sign-off asks for one `make signoff` from a clean checkout, and no run of commit fb1bc6e from an empty build folder has been made, so release 1.1's SIGNOFF PASS rests on the flow repeating exactly, as the seventh and eighth clean runs did stage for stage.
+Release 1.1 is the layout of commit 850e22f, made by one `make signoff` in a fresh clone with an empty build folder, which ran every stage once with no manual step, and `make handoff` after it in the same clone (`runs/ninth_clean_run.rst`). The sign-off command read SIGNOFF PASS, with 29 checks passed and none failed, its record check among them, which compared the run's figures with `runs/signoff.csv`. The project's checks after it (the layout check, the scan shift simulation and the reset simulation) passed, and `make handoff` read every view back. Commit 850e22f's flow, constraints and RTL are those of commit fb1bc6e, and the commits after 850e22f change only documents, pictures and run records.
 
 | placement by unit | routed |
 |---|---|
 | ![placement by unit](runs/units.png) | ![routed layout](runs/routed.png) |
 
-Both pictures are release 1.1's final database. On the left the standard cells are colored by the RTL unit that they were synthesized in (`make units`), with the cells that the flow added in grey, the eleven macros outlined and named, the sensor keep-out hatched and the 16 um bump pads dashed. On the right are the routed wires, with the keep-out hatched and the bump pads green.
+Both pictures are release 1.1's final database. On the left the standard cells are colored by the RTL unit that they were synthesized in (`make units`), with the cells that the flow added in grey, the eleven macros outlined and named, the sensor keep-out hatched and the 16 um bump pads dashed. On the right are the routed wires, with the keep-out hatched and the bump pads green. The ninth clean run drew both again from its final database, and they came out as the same files.
 
 ## Targets and results
 
-Measured figures are those of release 1.1's run, from the sign-off command unless the last column says otherwise.
+Measured figures are those of the ninth clean run, which made release 1.1, from the sign-off command unless the last column says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -36,12 +36,11 @@ The sign-off run read cell area 12,121 um2, 76,308 cells and 725,145 um of wire.
 
 The RTL is frozen. Release 1.1's RTL is that of commit 7b3dce9, which no later commit has changed. A later change to it needs a reason from a timing or layout report, a review or a failing test.
 
-Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with its runs, mutants and coverage; constraints for func, shift and bist, under the lock's limits; the flow from synthesis to GDS in one `make signoff`, with a route gate that holds detailed routing until global route meets its margins; release 1.1's sign-off with SIGNOFF PASS; the hand-off views (`make handoff`, every readback passing on release 1.1's final database) and the integration notes (`doc/integration.rst`).
+Closed: the specification, interface and review table; the reference model; the RTL at full size; the testbench with its runs, mutants and coverage; constraints for func, shift and bist, under the lock's limits; the flow from synthesis to GDS in one `make signoff`, with a route gate that holds detailed routing until global route meets its margins; release 1.1's sign-off with SIGNOFF PASS from one clean `make signoff`; the hand-off views (`make handoff`, every readback passing on release 1.1's final database) and the integration notes (`doc/integration.rst`).
 
 Open:
-- Release 1.1's database was made by two `make signoff` runs on one build folder, of commits c18241c and fb1bc6e, not by one run of fb1bc6e from an empty build folder. The seventh and eighth clean runs gave the same readings at every stage, which is the ground for taking the two as one; a clean run of fb1bc6e has not been made.
 - The ECO round, which times the slow and fast corners together before it reroutes the nets that it changed, read the hold of `key_data[200]` to `u_keys.hold_data[200]` at least 5.3 ps better than the routed result and left it unrepaired, and which of the path's nets or clock branches moved was not read (`runs/eighth_clean_run.rst`). The hold check after the round covers it, and reads no setup itself.
-- The ECO round's router walks the whole die in its first two passes, 35 of its 45 minutes in the eighth clean run.
+- The ECO round's router walks the whole die in its first two passes, 36 of its 46 minutes in the ninth clean run.
 - No test patterns were generated, and capture at speed is not timed.
 - DRC sets aside 93,320 markers in the rules that stock blocks break too, and LVS traces metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck.
 
@@ -65,7 +64,7 @@ The sign-off command `signoff` must be installed on the machine, with OpenROAD, 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the bench, mutants, coverage and design checks, beside them the flow through placement with its own layout check, then an early sign-off run on the placed database (22 minutes in a fresh clone with an empty HOME, commit 4bdc9bf, beside the sign-off command of release 1.1) |
-| `make signoff` | the flow from a clean checkout to GDS through the ECO round and the hold check, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (eighth clean run: synthesis 3 minutes, floorplan and grid 2, placement 7, tree and repair 14, global route and the route gate 10, detailed routing 88, extraction 1, the ECO round 13 and its router 45, final views and GDS under a minute, the sign-off run and the project's checks about 58; 4 hours 0 minutes in all, without the hold check, which took 8 minutes in release 1.1's run; the target fails when any step fails) |
+| `make signoff` | the flow from a clean checkout to GDS through the ECO round and the hold check, the whole sign-off run, then the layout check, the scan shift simulation and the reset simulation on the final layout and netlist (ninth clean run: synthesis 3 minutes, floorplan and grid 2, placement 8, tree and repair 20, global route and the route gate 12, detailed routing 92, extraction 1, the ECO round 12 and its router 46, the hold check 7, final views and GDS under a minute, the sign-off run and the project's checks 62; 4 hours 25 minutes in all; the target fails when any step fails) |
 | `make handoff` | the hand-off views from the final database into `build/handoff/`: GDS with fill, abstract LEF, Liberty models at SS, TT and FF, netlists with and without supplies, SPEF and the SDC of each mode, each read back by a tool that uses it (`doc/integration.rst`) |
 | `make units` | the placement picture by unit, `build/flow/reports/units.png`, from the final database |
 | `make synth floorplan pdn place cts grt route eco hold final gds` | the flow stages, each saving a checkpoint under `build/flow/`; `ROUTE_END_ITER=N` (20 unless given) ends detailed routing after pass N, counted from 0, and `ECO_END_ITER` (12) the ECO round's router |
